@@ -1,0 +1,203 @@
+=======================
+Alioth-PA design review
+=======================
+
+The plan was checked before design work against the requirements alone, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and every budget recomputed. Each row below is a fault shown by a
+failing case, with the fix now in *Alioth-PA plan* and *Alioth-PA interface*
+and the run that covers it. The revised plan was checked again in the same
+way, which gave rows R2-1 to R2-6.
+
+Severity is high where a requirement could not be met as planned, and medium
+where the design would fail without a change that the plan had not foreseen.
+Bench runs are named by their plusargs. The top bench is ``alioth_pa_tb`` and
+the slice bench ``pa_slice_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - Small triangles touch 1.18 tiles on average, but about 0.8% touch three
+       or four. Walked one primitive at a time at two tiles per cycle, each of
+       those costs a second cycle, about 991 primitives per 1,000 cycles.
+     - high
+     - A tile-update queue feeds the two lanes across primitive boundaries,
+       with a short primitive FIFO ahead of the walk. Same-cycle updates of
+       one tile are chained through the forwarding.
+     - ``+test=multitile``, ``+test=workload``
+   * - DR2
+     - After a wait of about 300 cycles a 12-entry slice FIFO is full, and at
+       one index in and one primitive out per cycle the backlog never drains,
+       so every later index takes 11 cycles.
+     - high
+     - ``idx_ready`` bounds the primitives ahead of a new index, so that
+       every accepted index leaves within 10 cycles of a ready port.
+     - ``+test=latency``
+   * - DR3
+     - With positions merged in batch order, a slice loads batch *b* + 1 only
+       after batch *b*'s last vertex has passed. An indexed strip of 64
+       vertices and 62 triangles per batch runs at 968 per 1,000 cycles.
+     - high
+     - Position records are taken round-robin from every slice and written at
+       their batch block and slot, with one staging part per slice.
+     - ``+test=strip``
+   * - DR4
+     - 64-bit positions, 32-bit primitive records and 32-bit entries need 1.07
+       beats per primitive on a list at two updates, and on a strip even at
+       1.2 updates, against one AXI beat and one staging line per cycle.
+     - high
+     - 24-bit primitive records and 16-bit short entries with a long form,
+       97 bits on an indexed mesh and 122 on a strip at two updates.
+     - ``+test=workload``, ``+test=strip``, which also count long forms
+   * - DR5
+     - ``prim_ready`` is registered in the slice, so a single register below
+       the slice refills two cycles after it empties, and each batch change
+       loses a cycle, about 990 per 1,000.
+     - medium
+     - A 4-entry FIFO below each slice, whose free count drives
+       ``prim_ready``.
+     - ``+test=workload``
+   * - DR6
+     - With 20% of a 100-triangle batch culled, a slice that buffered about 14
+       primitives while waiting runs the rest of its turn at the index rate,
+       about 840 per 1,000 cycles.
+     - high
+     - None at this size. The target is stated for primitives that survive,
+       and the rate with a quarter culled is reported.
+     - ``+test=culled``, figure recorded
+   * - DR7
+     - A timed ``scan_en`` with 4 ns of input delay reaches slice 1 after its
+       phase edge 2.5 ns later, about 2.2 ns late, and a multicycle path
+       turns that into a hold failure of the same size.
+     - high
+     - ``scan_en`` and ``scan_mode`` change only while ``test_clk`` is
+       stopped, and are set by case analysis in every mode.
+     - the scan shift simulation, with stop, switch and restart around a
+       capture, and the capture timing runs
+   * - DR8
+     - A core reset after 5 beats of a 16-beat burst with 6 responses
+       outstanding leaves the fabric owed 11 beats and sends 6 responses to a
+       master whose count restarted.
+     - high
+     - The AXI master completes its bursts with ``axi_wstrb`` zero and takes
+       every outstanding response before it enters reset.
+     - ``+test=core_reset``, with an AXI protocol checker
+   * - DR9
+     - A core reset between the two ``reg_clk`` samples of the acknowledge
+       synchronizer lets ``csr_ack`` rise for one cycle with data from a
+       cleared register.
+     - medium
+     - The bridge's core-side synchronizer, acknowledge and read-data
+       register are outside the core reset, and an access starts only when
+       the core is out of reset.
+     - ``+test=core_reset``, with register polling across the reset
+   * - DR10
+     - A 32-bit primitive record with a 12-bit batch reference wraps after
+       4,096 batches, and batch 4,096 is drawn with batch 0's positions.
+     - medium
+     - The record carries no batch number, a batch table maps primitives to
+       batches, every frame limit is stated, and the block stops with a
+       status flag at each.
+     - ``+test=limits``
+   * - DR11
+     - Six 64x256 macros in a 120 x 165 um slice leave the cells at about
+       33%, and at 52% the channel is too narrow for an unreduced read path.
+     - high
+     - The outline is set from the first synthesis at 52%. Each row reduces
+       its read data before it goes south, and the write trunk runs on M5 and
+       M6 over the macro columns.
+     - the first placement, utilization and global-route congestion
+   * - DR12
+     - The top's IR share of 2.0% does not close at about 7 mW per VDD bump.
+     - medium
+     - Shares of 2.1% for the top and 0.3% for a slice, VDD bumps over the
+       macro columns, bumps modelled as the feed points under their pads.
+     - the first IR analysis, then the IR runs of both workloads
+   * - DR13
+     - Two fresh tiles along a row, (0,0)-(1,0) and then (2,0)-(3,0), put
+       every access on banks 0 and 1 under an (*x* mod 2, *y* mod 2)
+       interleave, 500 per 1,000 cycles.
+     - medium
+     - Interleave by (*x* + *y*) mod 4, and a small write-back buffer that
+       the forwarding searches and that retires writes in idle bank cycles.
+     - ``+test=fresh``
+   * - R2-1
+     - A batch whose last index word completes no primitive, such as one
+       strip of two vertices or a restart before the last two vertices, sends
+       no batch-end flag, and the merge waits on that slice forever.
+     - high
+     - The last index word of every batch is flagged, and a null primitive
+       with the batch-end flag follows whenever that word yields no surviving
+       primitive.
+     - ``+test=topologies``, ``+test=mixed``
+   * - R2-2
+     - The edge test on a triangle with a vertex at *w* <= 0 uses screen
+       positions that are not projections, and removes tiles that the
+       triangle covers.
+     - high
+     - Clip-flagged primitives skip the edge test and list every tile of the
+       grid, lines with such a vertex included.
+     - ``+test=mixed``, ``+test=topologies``
+   * - R2-3
+     - The shift-clock divider has no reset, so the first ``test_clk`` edge
+       can raise any phase, and shift and capture edges come in an unknown
+       order.
+     - high
+     - The divider is cleared while ``scan_mode`` is low, and the tester gives
+       ``test_clk`` cycles in that state before it raises ``scan_mode``.
+     - the scan shift simulation
+   * - R2-4
+     - At power-on the AXI master's count of outstanding bursts is unknown,
+       and a drain waits for responses to bursts that were never sent.
+     - high
+     - ``por_n`` clears the master's tracking state at once, without a drain.
+     - ``+test=core_reset``
+   * - R2-5
+     - A core reset while AW or W is stalled drops a raised VALID or changes
+       its payload, which breaks the AXI handshake.
+     - high
+     - A core reset holds every raised VALID and its payload until its
+       handshake, completes every burst whose AW was presented, and zeroes
+       ``axi_wstrb`` only on beats not yet presented.
+     - ``+test=core_reset``, with stalled AWREADY and WREADY
+   * - R2-6
+     - After a flush the slice that takes the new frame's first batch is
+       undefined, so the merge and the batch builder can wait on different
+       slices.
+     - medium
+     - A flush returns the batch number and the rotation to zero, so the
+       first batch of every frame goes to slice 0.
+     - ``+test=mixed``, ``+test=limits``
+
+DR2. With the port ready from the cycle of acceptance, the first queued
+primitive leaves two cycles later under the grant rule, so at most eight
+primitives may be ahead of an accepted index. The derivation is in *Alioth-PA
+plan*, section Latency bound.
+
+DR6. Closing the gap needs about 40 entries of queue per slice, about 6,000
+flops against a slice of 24,000 cells, so no fix is made and the figure is
+recorded instead.
+
+DR11. Six ``fakeram7_64x256`` take 9,337 um2. In a 120 x 165 um slice that
+leaves room for the cells at about 33%, and a 52% outline at that width
+narrows the channel to about 31 um, where about 800 through wires would take
+73% of the vertical tracks.
+
+DR12. The block draws about 110 mW, of which the SRAM figures are 83 mW, over
+about 0.1 mm2. Scaling the kit's measured case to about 7 mW per VDD bump
+gives 1.9% to 2.8% for the top.
+
+The review also checked the following and found them sound: the cache read two
+cycles after acceptance against slot reuse after 10 cycles, the loading and
+assembling buffers on separate macros, the ``fakeram`` read of 218 ps
+(derated) within the cycle, lockup-latch hold of 2.5 ns less skew, the locked
+clock entries by mode, the clock insertion estimates (about 200 ps at the top,
+300 ps in a slice, 620 to 700 ps for the shift clocks), the pin counts on the
+north and south edges, and the strip's macros and cells in about 45 um.
