@@ -1,0 +1,42 @@
+# synthesis, layout and equivalence tools, and the steps that call them
+
+THREADS ?= 8
+
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+
+TOOL_VERSIONS = $(shell $(SYNTH) --version | head -1; $(PNR) -version; $(EQUIV) --version | head -1)
+
+# synthesis of one level at the slow corner: $(call synthesize,LEVEL)
+define synthesize
+	mkdir -p $(BUILD)/$(1)/synth
+	LEVEL=$(1) SOURCES="$(call design_files,$(1))" MACROS="$(MACROS_$(1))" BLACKBOXES="$(BLOCKS_$(1))" \
+	SDC=constraints/$(1).func.sdc REPORTS=$(BUILD)/$(1)/synth OUTPUT=$(BUILD)/$(1)/synth.v \
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	$(SYNTH) tools/synthesize.tcl 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
+endef
+
+# one layout stage: $(call layout_stage,SCRIPT,LOG)
+define layout_stage
+	$(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
+endef
+
+# gate netlist of a layout database: $(call layout_netlist,DATABASE,NETLIST)
+define layout_netlist
+	DATABASE=$(1) NETLIST=$(2) $(PNR) -exit -no_init -no_splash tools/write_netlist.tcl
+endef
+
+# proof of a level's netlist against its RTL: $(call equivalence,LEVEL,NETLIST)
+define equivalence
+	LEVEL=$(1) SOURCES="$(call design_files,$(1))" MACROS="$(MACROS_$(1))" BLACKBOXES="$(BLOCKS_$(1))" \
+	CLOCKS="$(call design_clocks,$(1))" HINTS=$(BUILD)/$(1)/synth/stages PLATFORM_DIR=$(PLATFORM_DIR) \
+	THREADS=$(THREADS) tools/equivalence.sh $(2) $(BUILD)/$(1)/equivalence
+endef
+
+# the four tools and the sign-off command come with the machine, not from a package
+.PHONY: check-tools
+check-tools:
+	@for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM) signoff; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not installed on this machine" >&2; exit 1; }; \
+	done
