@@ -1,0 +1,162 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+LEVELS := pa_slice alioth_pa
+LAYOUT_STEPS := floorplan scan_swap pdn global_place scan_stitch detail_place
+
+# macros and hardened blocks of each level
+MACROS_pa_slice := fakeram7_64x256
+MACROS_alioth_pa := fakeram_256x64 fakeram_256x128
+BLOCKS_alioth_pa := pa_slice
+BLOCK_LEFS_alioth_pa := $(BUILD)/pa_slice/views/pa_slice.lef
+BLOCK_LIBS_alioth_pa := $(BUILD)/pa_slice/views/pa_slice_slow.lib
+
+design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
+design_clocks = $(shell python3 -c 'import json, sys; print(*[c["port"] for c in json.load(open(sys.argv[1]))["clocks"]])' designs/$(1).json)
+
+.PHONY: all ci synth FORCE
+all: synth
+
+# each step runs again only when the content of its inputs changes: its key holds their hashes and the
+# tools' versions, and is rewritten only when these differ, so an input rebuilt alike redoes nothing
+%.key: FORCE
+	@mkdir -p $(@D)
+	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(sort $(filter-out FORCE,$^)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# a missing script or setting stops the step that needs it
+flow/%:
+	@echo "$@ is missing, so the step that needs it cannot run" >&2
+	@exit 1
+
+# synthesis
+define synthesis_rules
+$(BUILD)/$(1)/synth.key: designs/$(1).json $(call design_files,$(1)) tools/synthesize.tcl tools/tools.mk \
+  $(filter-out %.shift.sdc %.capture.sdc %.test.sdc,$(wildcard constraints/$(1).*.sdc)) /opt/signoff/sdc.tcl
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.key
+	$$(call synthesize,$(1))
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+
+ifdef LEVEL
+
+# layout of one level, in a make of its own that exports the level's settings to the scripts
+include flow/$(LEVEL).mk
+
+RESULTS_DIR := $(BUILD)/$(LEVEL)
+NETLIST := $(RESULTS_DIR)/synth.v
+SDC := constraints/$(LEVEL).func.sdc
+MACROS := $(MACROS_$(LEVEL))
+BLOCK_LEFS := $(BLOCK_LEFS_$(LEVEL))
+BLOCK_LIBS := $(BLOCK_LIBS_$(LEVEL))
+export LEVEL RESULTS_DIR NETLIST SDC MACROS BLOCK_LEFS BLOCK_LIBS PLATFORM_DIR THREADS
+
+LAYOUT_INPUTS := flow/kit.tcl flow/$(LEVEL).mk tools/tools.mk $(wildcard constraints/$(LEVEL).*.sdc) \
+  $(BLOCK_LEFS) $(BLOCK_LIBS)
+
+.PHONY: $(LAYOUT_STEPS) netlist targets abstract report picture bumps
+
+# floorplan: outline, macros and pins planned from the netlist
+PLAN_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+$(RESULTS_DIR)/1_floorplan.key: $(NETLIST) flow/plan.py flow/floorplan.tcl $(LAYOUT_INPUTS)
+$(RESULTS_DIR)/1_floorplan.odb: $(RESULTS_DIR)/1_floorplan.key
+	python3 flow/plan.py $(if $(BLOCK_LEFS),top,slice) --netlist $(NETLIST) --top $(LEVEL) --lef $(PLAN_LEFS) \
+	  $(if $(BLOCK_LEFS),--block-lef $(BLOCK_LEFS)) --plan $(RESULTS_DIR)/floorplan_plan.tcl \
+	  --figures $(RESULTS_DIR)/floorplan_figures.txt
+	$(call layout_stage,flow/floorplan.tcl,$(RESULTS_DIR)/1_floorplan.log)
+floorplan: $(RESULTS_DIR)/1_floorplan.odb
+
+# the later steps, each from the database of the one before: step, database, scripts
+define layout_rules
+$(RESULTS_DIR)/$(2).key: $(RESULTS_DIR)/$(3).odb $(4) $(LAYOUT_INPUTS)
+$(RESULTS_DIR)/$(2).odb: $(RESULTS_DIR)/$(2).key
+	$$(call layout_stage,flow/$(1).tcl,$(RESULTS_DIR)/$(2).log)
+$(1): $(RESULTS_DIR)/$(2).odb
+endef
+$(eval $(call layout_rules,scan_swap,2_1_scan,1_floorplan,flow/scan_swap.tcl))
+$(eval $(call layout_rules,pdn,2_2_power,2_1_scan,flow/pdn.tcl flow/$(LEVEL).pdn.tcl))
+$(eval $(call layout_rules,global_place,3_1_global_place,2_2_power,flow/global_place.tcl))
+$(eval $(call layout_rules,scan_stitch,3_2_scan_stitch,3_1_global_place,flow/scan_stitch.tcl))
+$(eval $(call layout_rules,detail_place,3_3_detail_place,3_2_scan_stitch,flow/detail_place.tcl))
+
+# gate netlist of the placed and stitched level, for the equivalence check
+$(RESULTS_DIR)/3_3_detail_place.v: $(RESULTS_DIR)/3_3_detail_place.odb
+	$(call layout_netlist,$<,$@)
+netlist: $(RESULTS_DIR)/3_3_detail_place.v
+
+# views of the placed slice for the top: abstract and early slow timing
+$(RESULTS_DIR)/views.key: $(RESULTS_DIR)/3_3_detail_place.odb flow/abstract.tcl $(LAYOUT_INPUTS)
+$(RESULTS_DIR)/views/$(LEVEL).lef: $(RESULTS_DIR)/views.key
+	$(call layout_stage,flow/abstract.tcl,$(RESULTS_DIR)/views.log)
+abstract: $(RESULTS_DIR)/views/$(LEVEL).lef
+
+# placed figures: cells, utilization, setup slack with ideal clocks, global-route congestion
+$(RESULTS_DIR)/reports.key: $(RESULTS_DIR)/3_3_detail_place.odb flow/report_placement.tcl $(LAYOUT_INPUTS)
+$(RESULTS_DIR)/reports/placement.txt: $(RESULTS_DIR)/reports.key
+	$(call layout_stage,flow/report_placement.tcl,$(RESULTS_DIR)/reports.log)
+report: $(RESULTS_DIR)/reports/placement.txt
+
+# picture of the placed level, about 800 pixels wide
+$(RESULTS_DIR)/picture.key: $(RESULTS_DIR)/3_3_detail_place.odb flow/picture.py
+$(RESULTS_DIR)/$(LEVEL).png: $(RESULTS_DIR)/picture.key
+	python3 flow/picture.py --def $(RESULTS_DIR)/3_3_detail_place.def --output $@ \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLAN_LEFS) $(BLOCK_LEFS)
+picture: $(RESULTS_DIR)/$(LEVEL).png
+
+# bump map for the power analysis, kept in flow/ and made again when the top's grid changes
+ifneq ($(BLOCK_LEFS),)
+bumps: $(RESULTS_DIR)/2_2_power.odb flow/bump_map.py
+	python3 flow/bump_map.py --top-def $(RESULTS_DIR)/2_2_power.def \
+	  --slice-def $(BUILD)/pa_slice/3_3_detail_place.def \
+	  --lef $(foreach macro,$(MACROS_pa_slice),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS) \
+	  --output flow/$(LEVEL).bumps.toml
+endif
+
+# floorplan and scan targets of the placed level
+targets: $(RESULTS_DIR)/3_3_detail_place.odb flow/check_floorplan.py
+	python3 flow/check_floorplan.py $(LEVEL) --floorplan $(RESULTS_DIR)/1_floorplan.def \
+	  --placed $(RESULTS_DIR)/3_3_detail_place.def --settings flow/$(LEVEL).mk --lef $(PLAN_LEFS) $(BLOCK_LEFS)
+
+endif
+
+# a level's layout target, such as pa_slice-global_place, runs in a make of its own
+LEVEL_TARGETS := $(LAYOUT_STEPS) netlist targets abstract report picture bumps
+$(foreach level,$(LEVELS),$(foreach target,$(LEVEL_TARGETS),\
+  $(eval .PHONY: $(level)-$(target))\
+  $(eval $(level)-$(target): $(BUILD)/$(level)/synth.v ; +$$(MAKE) --no-print-directory LEVEL=$(level) $(target))))
+
+# the top places the slice through its views
+$(addprefix alioth_pa-,$(LEVEL_TARGETS)): pa_slice-abstract
+
+# sign-off of the sources: locked limits, design description and bench
+.PHONY: $(addprefix signoff-design-,$(LEVELS))
+$(addprefix signoff-design-,$(LEVELS)): signoff-design-%:
+	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/$*/signoff/design
+
+# constraints before routing: on the placed slice, and on the top's netlist, which CI does not place
+EARLY_pa_slice := $(BUILD)/pa_slice/3_3_detail_place.def
+EARLY_alioth_pa := $(BUILD)/alioth_pa/synth.v
+.PHONY: $(addprefix early-,$(LEVELS))
+early-pa_slice: pa_slice-detail_place
+early-alioth_pa: $(BUILD)/alioth_pa/synth.v
+$(addprefix early-,$(LEVELS)): early-%:
+	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(THREADS) --out $(BUILD)/$*/signoff/early
+
+# the placed and stitched slice against its RTL
+.PHONY: equivalence-pa_slice
+equivalence-pa_slice: pa_slice-netlist
+	$(call equivalence,pa_slice,$(BUILD)/pa_slice/3_3_detail_place.v)
+
+ci: $(addprefix signoff-design-,$(LEVELS)) synth pa_slice-detail_place equivalence-pa_slice \
+  $(addprefix early-,$(LEVELS)) pa_slice-targets

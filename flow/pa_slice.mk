@@ -1,0 +1,31 @@
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_MARGIN = 0.27
+export CHANNEL_WIDTH = 30
+export CHANNEL_MIN = 18
+export MACRO_HALO = 2
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export PIN_LAYER_HORIZONTAL = M4
+export PIN_LAYER_VERTICAL = M5
+export PIN_MARGIN = 1
+export CLOCK_PIN_GAP = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# scan
+export SCAN_CHAINS = 4
+export SCAN_NOT_LAST = *sync.stage1*
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_ENABLE_FANOUT = 24
+
+# power grid
+export PDN_PIN_LAYER = M6
+export PDN_M5_PITCH = 4.32
+export PDN_M6_PITCH = 4.32
+
+# placement
+export PLACE_DENSITY = 0.62
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL*
