@@ -1,0 +1,1290 @@
+`timescale 1ns/1ps
+
+module alioth_pa_tb;
+
+  localparam int MAX_VERTICES = 16384;
+  localparam int MAX_INDICES = 32768;
+  localparam int MAX_MEMORY = 1 << 20;
+  localparam int MAX_SETUP = 256;
+  localparam int MAX_DONTCARE = 4096;
+  localparam int STALL_CYCLES = 50000;
+  localparam int READY_GRACE = 8;
+  localparam int ACK_GRACE = 40;
+  localparam int STRIDE_CYCLES = 1000;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h08;
+  localparam logic [7:0] ADDRESS_CULL = 8'h0C;
+  localparam logic [7:0] ADDRESS_TILE = 8'h10;
+  localparam logic [7:0] ADDRESS_POS_BASE = 8'h14;
+  localparam logic [7:0] ADDRESS_PRIM_BASE = 8'h18;
+  localparam logic [7:0] ADDRESS_BIN_BASE = 8'h1C;
+  localparam logic [7:0] ADDRESS_BATCH_BASE = 8'h20;
+  localparam logic [7:0] ADDRESS_TILE_BASE = 8'h24;
+  localparam logic [7:0] ADDRESS_BATCH_LIMIT = 8'h28;
+  localparam logic [7:0] ADDRESS_PRIM_LIMIT = 8'h2C;
+  localparam logic [7:0] ADDRESS_BIN_LIMIT = 8'h30;
+  localparam logic [7:0] ADDRESS_PRIM_COUNT = 8'h34;
+  localparam logic [7:0] ADDRESS_BATCH_COUNT = 8'h38;
+  localparam logic [7:0] ADDRESS_BIN_COUNT = 8'h3C;
+
+  localparam logic [31:0] IDENTITY = 32'h4150_4101;
+  localparam logic [31:0] STATUS_BUSY = 32'h01;
+  localparam logic [31:0] STATUS_FLUSH_DONE = 32'h02;
+  localparam logic [31:0] STATUS_FULL = 32'h1C;
+  localparam logic [31:0] STATUS_BIN_FULL = 32'h10;
+  localparam logic [31:0] STATUS_AXI_ERROR = 32'h20;
+  localparam logic [31:0] STATUS_WRITE_IGNORED = 32'h40;
+  localparam logic [31:0] STATUS_CLEAR = 32'h7E;
+
+  // clocks
+  real period_ns = 1.0;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic test_clk = 1'b0;
+  logic [63:0] cycle = '0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #1.37;
+    forever #2.5 reg_clk = ~reg_clk;
+  end
+
+  initial begin
+    #0.61;
+    forever #1.25 test_clk = ~test_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // dut
+  logic         por_n = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         vtx_valid [4];
+  logic         vtx_ready [4];
+  logic [259:0] vtx_word [4];
+  logic         idx_valid [4];
+  logic         idx_ready [4];
+  logic [31:0]  idx_data [4];
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [31:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [127:0] axi_wdata;
+  logic [15:0]  axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         csr_req;
+  logic         csr_write;
+  logic [7:0]   csr_addr;
+  logic [31:0]  csr_wdata;
+  logic         csr_ack;
+  logic [31:0]  csr_rdata;
+  logic [3:0]   scan_out;
+
+  alioth_pa dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .por_n       (por_n),
+    .reg_clk     (reg_clk),
+    .reg_rst_n   (reg_rst_n),
+    .test_clk    (test_clk),
+    .vtx0_valid  (vtx_valid[0]),
+    .vtx0_ready  (vtx_ready[0]),
+    .vtx0_data   (vtx_word[0][255:0]),
+    .vtx0_last   (vtx_word[0][256]),
+    .vtx1_valid  (vtx_valid[1]),
+    .vtx1_ready  (vtx_ready[1]),
+    .vtx1_data   (vtx_word[1][255:0]),
+    .vtx1_last   (vtx_word[1][256]),
+    .vtx2_valid  (vtx_valid[2]),
+    .vtx2_ready  (vtx_ready[2]),
+    .vtx2_data   (vtx_word[2][255:0]),
+    .vtx2_last   (vtx_word[2][256]),
+    .vtx3_valid  (vtx_valid[3]),
+    .vtx3_ready  (vtx_ready[3]),
+    .vtx3_data   (vtx_word[3][255:0]),
+    .vtx3_last   (vtx_word[3][256]),
+    .idx0_valid  (idx_valid[0]),
+    .idx0_ready  (idx_ready[0]),
+    .idx0_data   (idx_data[0]),
+    .idx1_valid  (idx_valid[1]),
+    .idx1_ready  (idx_ready[1]),
+    .idx1_data   (idx_data[1]),
+    .idx2_valid  (idx_valid[2]),
+    .idx2_ready  (idx_ready[2]),
+    .idx2_data   (idx_data[2]),
+    .idx3_valid  (idx_valid[3]),
+    .idx3_ready  (idx_ready[3]),
+    .idx3_data   (idx_data[3]),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wlast   (axi_wlast),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .csr_req     (csr_req),
+    .csr_write   (csr_write),
+    .csr_addr    (csr_addr),
+    .csr_wdata   (csr_wdata),
+    .csr_ack     (csr_ack),
+    .csr_rdata   (csr_rdata),
+    .scan_in     (4'h0),
+    .scan_out    (scan_out),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0)
+  );
+
+  // vertex and index drivers
+  logic source_enable = 1'b0;
+  int   vertex_gap = 0;
+  int   index_gap = 0;
+  int   vertices_accepted [4];
+  int   vertices_total [4];
+  int   indices_accepted [4];
+  int   indices_total [4];
+  logic [63:0] vertex_last_accept [4];
+  logic [63:0] index_last_accept [4];
+
+  for (genvar s = 0; s < 4; s++) begin : slice_port
+    stream_source #(.WIDTH(260), .DEPTH(MAX_VERTICES)) vertex_source (
+      .clk               (clk),
+      .cycle             (cycle),
+      .enable            (source_enable),
+      .gap_percent       (vertex_gap),
+      .valid             (vtx_valid[s]),
+      .ready             (vtx_ready[s]),
+      .data              (vtx_word[s]),
+      .accepted          (vertices_accepted[s]),
+      .total             (vertices_total[s]),
+      .last_accept_cycle (vertex_last_accept[s])
+    );
+
+    stream_source #(.WIDTH(32), .DEPTH(MAX_INDICES)) index_source (
+      .clk               (clk),
+      .cycle             (cycle),
+      .enable            (source_enable),
+      .gap_percent       (index_gap),
+      .valid             (idx_valid[s]),
+      .ready             (idx_ready[s]),
+      .data              (idx_data[s]),
+      .accepted          (indices_accepted[s]),
+      .total             (indices_total[s]),
+      .last_accept_cycle (index_last_accept[s])
+    );
+  end
+
+  // memory side
+  logic axi_hold = 1'b0;
+  logic zero_strobe_window = 1'b0;
+
+  axi_write_slave axi_slave (
+    .clk        (clk),
+    .reset_n    (por_n),
+    .cycle      (cycle),
+    .hold_ready (axi_hold),
+    .awvalid    (axi_awvalid),
+    .awready    (axi_awready),
+    .awaddr     (axi_awaddr),
+    .awlen      (axi_awlen),
+    .wvalid     (axi_wvalid),
+    .wready     (axi_wready),
+    .wdata      (axi_wdata),
+    .wstrb      (axi_wstrb),
+    .wlast      (axi_wlast),
+    .bvalid     (axi_bvalid),
+    .bready     (axi_bready),
+    .bresp      (axi_bresp)
+  );
+
+  axi_protocol_checker axi_checker (
+    .clk                (clk),
+    .reset_n            (por_n),
+    .cycle              (cycle),
+    .zero_strobe_window (zero_strobe_window),
+    .awvalid            (axi_awvalid),
+    .awready            (axi_awready),
+    .awaddr             (axi_awaddr),
+    .awlen              (axi_awlen),
+    .wvalid             (axi_wvalid),
+    .wready             (axi_wready),
+    .wdata              (axi_wdata),
+    .wstrb              (axi_wstrb),
+    .wlast              (axi_wlast),
+    .bvalid             (axi_bvalid),
+    .bready             (axi_bready),
+    .bresp              (axi_bresp)
+  );
+
+  register_host host (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .csr_req   (csr_req),
+    .csr_write (csr_write),
+    .csr_addr  (csr_addr),
+    .csr_wdata (csr_wdata),
+    .csr_ack   (csr_ack),
+    .csr_rdata (csr_rdata)
+  );
+
+  // bench state
+  string test_name = "workload";
+  int errors = 0;
+  logic [31:0] frame_sizes [16];
+  logic [39:0] setup_lines [MAX_SETUP];
+  logic [39:0] memory_lines [MAX_MEMORY];
+  logic [63:0] dontcare_lines [MAX_DONTCARE];
+  logic [31:0] count_lines [4];
+  logic [7:0]  expected_memory [int unsigned];
+  int          dontcare_count = 0;
+  logic [31:0] shadow [16];
+  int          rate_minimum = -1;
+  int          long_entries = 0;
+  int          frames_with_full = 0;
+  int          error_responses = 0;
+  int unsigned unnumbered_first [2] = '{0, 0};
+  int unsigned unnumbered_end [2] = '{0, 0};
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("BENCH FAIL at cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic int total_errors();
+    int sum;
+    sum = errors + axi_slave.errors + axi_checker.errors + host.errors;
+    sum += slice_port[0].vertex_source.errors + slice_port[0].index_source.errors;
+    sum += slice_port[1].vertex_source.errors + slice_port[1].index_source.errors;
+    sum += slice_port[2].vertex_source.errors + slice_port[2].index_source.errors;
+    sum += slice_port[3].vertex_source.errors + slice_port[3].index_source.errors;
+    return sum;
+  endfunction
+
+  task automatic finish_run();
+    if (total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", total_errors());
+    end
+    $finish;
+  endtask
+
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  // reset monitors
+  int core_reset_age = 0;
+  int por_age = 0;
+  int reg_up_cycles = 0;
+  logic ack_before = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !por_n) begin
+      core_reset_age <= core_reset_age + 1;
+    end else begin
+      core_reset_age <= 0;
+    end
+    if (!por_n) begin
+      por_age <= por_age + 1;
+    end else begin
+      por_age <= 0;
+    end
+    if (core_reset_age >= READY_GRACE) begin
+      for (int s = 0; s < 4; s++) begin
+        if (vtx_ready[s] || idx_ready[s]) begin
+          fail($sformatf("slice %0d port ready during the core reset", s));
+        end
+      end
+    end
+    if (por_age >= READY_GRACE && (axi_awvalid || axi_wvalid)) begin
+      fail("AXI valid with por_n low");
+    end
+    if (axi_bvalid && axi_bready && axi_bresp != 2'b00) begin
+      error_responses <= error_responses + 1;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (reg_rst_n) begin
+      reg_up_cycles <= reg_up_cycles + 1;
+    end else begin
+      reg_up_cycles <= 0;
+    end
+    if (csr_ack && !ack_before && reg_up_cycles >= 4 && core_reset_age >= ACK_GRACE) begin
+      fail("register acknowledge while the core is in reset");
+    end
+    ack_before <= csr_ack;
+  end
+
+  // nothing is written between FLUSH_DONE and the next frame
+  bit frame_closed = 1'b0;
+
+  always @(posedge clk) begin
+    if (frame_closed && axi_awvalid) begin
+      fail($sformatf("AXI burst at 0x%08x after FLUSH_DONE", axi_awaddr));
+    end
+    if (frame_closed && axi_wvalid) begin
+      fail("AXI beat after FLUSH_DONE");
+    end
+  end
+
+  // watchdog
+  bit keep_going = $test$plusargs("keep_going");
+  int quiet_cycles = 0;
+  longint previous_activity = 0;
+
+  always @(posedge clk) begin
+    longint activity;
+    activity = axi_slave.beats_accepted + axi_checker.bursts_accepted;
+    for (int s = 0; s < 4; s++) begin
+      activity += vertices_accepted[s] + indices_accepted[s];
+    end
+    if (activity != previous_activity) begin
+      quiet_cycles <= 0;
+    end else begin
+      quiet_cycles <= quiet_cycles + 1;
+    end
+    previous_activity <= activity;
+    if (quiet_cycles > STALL_CYCLES) begin
+      fail($sformatf("no progress for %0d cycles", STALL_CYCLES));
+      for (int s = 0; s < 4; s++) begin
+        $display("  slice %0d: vertices %0d of %0d, indices %0d of %0d", s,
+                 vertices_accepted[s], vertices_total[s], indices_accepted[s], indices_total[s]);
+      end
+      finish_run();
+    end
+    if (total_errors() >= 20 && !keep_going) begin
+      finish_run();
+    end
+  end
+
+  // registers
+  function automatic logic [31:0] register_mask(input logic [7:0] address);
+    case (address)
+      ADDRESS_CULL: return 32'h0000_0003;
+      ADDRESS_TILE: return 32'h0000_0003;
+      ADDRESS_POS_BASE: return 32'hFFFF_FE00;
+      ADDRESS_PRIM_BASE: return 32'hFFFF_FFF0;
+      ADDRESS_BIN_BASE: return 32'hFFFF_FFF0;
+      ADDRESS_BATCH_BASE: return 32'hFFFF_FFF0;
+      ADDRESS_TILE_BASE: return 32'hFFFF_FFF0;
+      ADDRESS_BATCH_LIMIT: return 32'h0000_1FFF;
+      ADDRESS_PRIM_LIMIT: return 32'h001F_FFFF;
+      ADDRESS_BIN_LIMIT: return 32'h07FF_FFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_reset(input logic [7:0] address);
+    case (address)
+      ADDRESS_ID: return IDENTITY;
+      ADDRESS_BATCH_LIMIT: return 32'h0000_1000;
+      ADDRESS_PRIM_LIMIT: return 32'h0010_0000;
+      ADDRESS_BIN_LIMIT: return 32'h0400_0000;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void reset_shadow();
+    for (int word = 0; word < 16; word++) begin
+      shadow[word] = register_reset(8'(word * 4));
+    end
+  endfunction
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    host.read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("register 0x%02x reads 0x%08x, expected 0x%08x", address, value, expected));
+    end
+  endtask
+
+  task automatic check_reset_values();
+    for (int word = 0; word < 16; word++) begin
+      expect_register(8'(word * 4), register_reset(8'(word * 4)));
+    end
+    host.write(8'h40, 32'hFFFF_FFFF);
+    expect_register(8'h40, 32'h0);
+    expect_register(8'hFC, 32'h0);
+    host.write(ADDRESS_ID, 32'h0);
+    expect_register(ADDRESS_ID, IDENTITY);
+    host.write(ADDRESS_CONTROL, 32'h0);
+    expect_register(ADDRESS_CONTROL, 32'h0);
+  endtask
+
+  task automatic write_setup_register(input logic [7:0] address, input logic [31:0] value);
+    host.write(address, value);
+    if (register_mask(address) != 0) begin
+      shadow[address[5:2]] = value & register_mask(address);
+      expect_register(address, shadow[address[5:2]]);
+    end
+  endtask
+
+  task automatic restore_registers();
+    for (int word = 3; word <= 12; word++) begin
+      host.write(8'(word * 4), shadow[word]);
+    end
+  endtask
+
+  // a read left waiting across a reset
+  logic [31:0] waiting_value = '0;
+  bit          waiting_done = 1'b0;
+
+  task automatic start_waiting_read(input logic [7:0] address);
+    waiting_done = 1'b0;
+    fork
+      begin
+        host.read(address, waiting_value);
+        waiting_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  // resets
+  real por_release_time = 0.0;
+
+  task automatic power_on(input bit access_during_reset);
+    por_n = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    reset_shadow();
+    repeat (8) @(posedge reg_clk);
+    reg_rst_n <= 1'b1;
+    if (access_during_reset) begin
+      start_waiting_read(ADDRESS_ID);
+    end
+    repeat (20) @(posedge reg_clk);
+    if (access_during_reset && waiting_done) begin
+      fail("register read completed while por_n was low");
+    end
+    @(posedge clk);
+    por_n <= 1'b1;
+    rst_n <= 1'b1;
+    por_release_time = $realtime;
+    if (access_during_reset) begin
+      while (!waiting_done) begin
+        @(posedge clk);
+      end
+      if (waiting_value !== IDENTITY) begin
+        fail($sformatf("ID read across the power-on reset gave 0x%08x", waiting_value));
+      end
+      if (host.last_ack_time < por_release_time) begin
+        fail("register read acknowledged before the power-on reset ended");
+      end
+      $display("register read issued during power-on reset acknowledged %0.1f ns after por_n rose",
+               host.last_ack_time - por_release_time);
+    end
+    check_reset_values();
+  endtask
+
+  task automatic wait_core_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // case files
+  function automatic bit dont_care(input int unsigned address);
+    for (int range = 0; range < dontcare_count; range++) begin
+      if (address >= dontcare_lines[range][63:32] && address <= dontcare_lines[range][31:0]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic load_frame(input string directory);
+    source_enable = 1'b0;
+    @(posedge clk);
+    if (!file_exists({directory, "/sizes.hex"})) begin
+      fail($sformatf("cannot read %s/sizes.hex", directory));
+      finish_run();
+    end
+    $readmemh({directory, "/sizes.hex"}, frame_sizes);
+    if (frame_sizes[12] > MAX_MEMORY || frame_sizes[13] > MAX_SETUP || frame_sizes[14] > MAX_DONTCARE) begin
+      fail($sformatf("%s is larger than the bench holds", directory));
+      finish_run();
+    end
+    if (frame_sizes[13] > 0) begin
+      $readmemh({directory, "/setup.hex"}, setup_lines, 0, frame_sizes[13] - 1);
+    end
+    if (frame_sizes[12] > 0) begin
+      $readmemh({directory, "/memory.hex"}, memory_lines, 0, frame_sizes[12] - 1);
+    end
+    dontcare_count = frame_sizes[14];
+    if (dontcare_count > 0) begin
+      $readmemh({directory, "/dontcare.hex"}, dontcare_lines, 0, dontcare_count - 1);
+    end
+    if (!file_exists({directory, "/counts.hex"})) begin
+      fail($sformatf("cannot read %s/counts.hex", directory));
+      finish_run();
+    end
+    $readmemh({directory, "/counts.hex"}, count_lines);
+
+    expected_memory.delete();
+    for (int line = 0; line < int'(frame_sizes[12]); line++) begin
+      if (expected_memory.exists(memory_lines[line][39:8])) begin
+        fail($sformatf("memory.hex lists 0x%08x twice", memory_lines[line][39:8]));
+      end
+      expected_memory[memory_lines[line][39:8]] = memory_lines[line][7:0];
+    end
+
+    slice_port[0].vertex_source.load({directory, "/vtx0.hex"}, frame_sizes[0]);
+    slice_port[1].vertex_source.load({directory, "/vtx1.hex"}, frame_sizes[1]);
+    slice_port[2].vertex_source.load({directory, "/vtx2.hex"}, frame_sizes[2]);
+    slice_port[3].vertex_source.load({directory, "/vtx3.hex"}, frame_sizes[3]);
+    slice_port[0].index_source.load({directory, "/idx0.hex"}, frame_sizes[4]);
+    slice_port[1].index_source.load({directory, "/idx1.hex"}, frame_sizes[5]);
+    slice_port[2].index_source.load({directory, "/idx2.hex"}, frame_sizes[6]);
+    slice_port[3].index_source.load({directory, "/idx3.hex"}, frame_sizes[7]);
+    $display("frame %s: %0d vertices, %0d index words, %0d primitives, %0d bytes expected",
+             directory, frame_sizes[0] + frame_sizes[1] + frame_sizes[2] + frame_sizes[3],
+             frame_sizes[4] + frame_sizes[5] + frame_sizes[6] + frame_sizes[7], frame_sizes[15], frame_sizes[12]);
+  endtask
+
+  // frame steps
+  task automatic prepare_frame();
+    host.write(ADDRESS_STATUS, STATUS_CLEAR);
+    for (int line = 0; line < int'(frame_sizes[13]); line++) begin
+      write_setup_register(setup_lines[line][39:32], setup_lines[line][31:0]);
+    end
+    expect_register(ADDRESS_STATUS, 32'h0);
+    axi_slave.begin_frame();
+    frame_closed = 1'b0;
+  endtask
+
+  function automatic bit sources_done();
+    for (int s = 0; s < 4; s++) begin
+      if (vertices_accepted[s] < vertices_total[s] || indices_accepted[s] < indices_total[s]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int words_accepted();
+    int sum;
+    sum = 0;
+    for (int s = 0; s < 4; s++) begin
+      sum += vertices_accepted[s] + indices_accepted[s];
+    end
+    return sum;
+  endfunction
+
+  // waits for every word, or for a stop at a frame limit
+  task automatic send_frame(output bit stopped_full);
+    int idle;
+    int previous;
+    logic [31:0] status;
+    stopped_full = 1'b0;
+    source_enable = 1'b1;
+    idle = 0;
+    previous = words_accepted();
+    while (!sources_done()) begin
+      @(posedge clk);
+      if (words_accepted() != previous) begin
+        previous = words_accepted();
+        idle = 0;
+      end else begin
+        idle++;
+      end
+      if (idle >= STRIDE_CYCLES) begin
+        host.read(ADDRESS_STATUS, status);
+        if ((status & STATUS_FULL) != 0) begin
+          stopped_full = 1'b1;
+          $display("inputs stopped at a frame limit, STATUS 0x%02x", status);
+          return;
+        end
+        idle = 0;
+      end
+    end
+    source_enable = 1'b0;
+  endtask
+
+  // after BIN_FULL the counts may run ahead of the case up to the records it leaves free
+  function automatic int last_free_record(input logic [7:0] base_address, input int size, input int least);
+    int unsigned base;
+    int unsigned address;
+    base = shadow[base_address[5:2]];
+    address = base + size * least;
+    for (int range = 0; range < dontcare_count; range++) begin
+      if (address >= dontcare_lines[range][63:32] && address <= dontcare_lines[range][31:0]) begin
+        return int'((dontcare_lines[range][31:0] - base + 1) / size);
+      end
+    end
+    return least;
+  endfunction
+
+  task automatic expect_count_range(input logic [7:0] address, input int least, input int most);
+    logic [31:0] value;
+    int unsigned base;
+    int size;
+    int stream;
+    host.read(address, value);
+    if (int'(value) < least || int'(value) > most) begin
+      fail($sformatf("register 0x%02x reads %0d, expected %0d to %0d", address, value, least, most));
+    end
+    stream = address == ADDRESS_PRIM_COUNT ? 0 : 1;
+    base = stream == 0 ? shadow[ADDRESS_PRIM_BASE[5:2]] : shadow[ADDRESS_BATCH_BASE[5:2]];
+    size = stream == 0 ? 3 : 4;
+    unnumbered_first[stream] = base + size * value;
+    unnumbered_end[stream] = base + size * most;
+    $display("register 0x%02x reads %0d after BIN_FULL, the case allows %0d to %0d", address, value, least, most);
+  endtask
+
+  task automatic flush_frame(input logic [31:0] status_extra);
+    logic [31:0] status;
+    int polls;
+    unnumbered_first = '{0, 0};
+    unnumbered_end = '{0, 0};
+    host.write(ADDRESS_CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      host.read(ADDRESS_STATUS, status);
+      polls++;
+    end while ((status & STATUS_FLUSH_DONE) == 0 && polls < 100000);
+    frame_closed = 1'b1;
+
+    if (!axi_checker.quiet() || !axi_slave.idle() || axi_awvalid || axi_wvalid) begin
+      fail($sformatf("AXI not quiet at FLUSH_DONE: %0d bursts outstanding", axi_checker.outstanding));
+    end
+    if ((count_lines[3] & STATUS_BIN_FULL) != 0) begin
+      expect_count_range(ADDRESS_PRIM_COUNT, count_lines[0], last_free_record(ADDRESS_PRIM_BASE, 3, count_lines[0]));
+      expect_count_range(ADDRESS_BATCH_COUNT, count_lines[1], last_free_record(ADDRESS_BATCH_BASE, 4, count_lines[1]));
+    end else begin
+      expect_register(ADDRESS_PRIM_COUNT, count_lines[0]);
+      expect_register(ADDRESS_BATCH_COUNT, count_lines[1]);
+    end
+    expect_register(ADDRESS_BIN_COUNT, count_lines[2]);
+    expect_register(ADDRESS_STATUS, count_lines[3] | status_extra);
+    if ((count_lines[3] & STATUS_FULL) != 0) begin
+      frames_with_full++;
+    end
+  endtask
+
+  task automatic check_image(input bit complete);
+    int checked;
+    int missing;
+    int wrong;
+    int unexpected;
+    int unsigned address;
+    checked = 0;
+    missing = 0;
+    wrong = 0;
+    unexpected = 0;
+    foreach (expected_memory[key]) begin
+      address = key;
+      if (axi_slave.memory_data.exists(address)) begin
+        checked++;
+        if (axi_slave.memory_data[address] !== expected_memory[address]) begin
+          wrong++;
+          if (wrong <= 5) begin
+            fail($sformatf("byte 0x%08x written 0x%02x, expected 0x%02x", address,
+                           axi_slave.memory_data[address], expected_memory[address]));
+          end
+        end
+      end else if (complete && !dont_care(address)) begin
+        missing++;
+        if (missing <= 5) begin
+          fail($sformatf("byte 0x%08x (0x%02x) never written", address, expected_memory[address]));
+        end
+      end
+    end
+    foreach (axi_slave.memory_data[key]) begin
+      address = key;
+      if ((address >= unnumbered_first[0] && address < unnumbered_end[0])
+          || (address >= unnumbered_first[1] && address < unnumbered_end[1])) begin
+        unexpected++;
+        fail($sformatf("byte 0x%08x of a record beyond the count register written", address));
+      end
+      if (!expected_memory.exists(address) && !dont_care(address)) begin
+        unexpected++;
+        if (unexpected <= 5) begin
+          fail($sformatf("byte 0x%08x written 0x%02x outside the expected image", address, axi_slave.memory_data[address]));
+        end
+      end
+    end
+    $display("image: %0d bytes written, %0d of %0d expected bytes compared, %0d wrong, %0d missing, %0d unexpected",
+             axi_slave.memory_data.num(), checked, expected_memory.num(), wrong, missing, unexpected);
+  endtask
+
+  // figures from the written image
+  function automatic logic [31:0] expected_word(input int unsigned address);
+    logic [31:0] word;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!expected_memory.exists(address + lane)) begin
+        return 32'hFFFF_FFFF;
+      end
+      word[8 * lane +: 8] = expected_memory[address + lane];
+    end
+    return word;
+  endfunction
+
+  function automatic longint record_cycle(input int unsigned address);
+    longint latest;
+    latest = -1;
+    for (int lane = 0; lane < 3; lane++) begin
+      if (!axi_slave.memory_cycle.exists(address + lane)) begin
+        return -1;
+      end
+      if (longint'(axi_slave.memory_cycle[address + lane]) > latest) begin
+        latest = longint'(axi_slave.memory_cycle[address + lane]);
+      end
+    end
+    return latest;
+  endfunction
+
+  function automatic void measure_rate();
+    int batches;
+    logic [31:0] first_word;
+    logic [31:0] last_word;
+    int first_prim;
+    int last_prim;
+    longint first_cycle;
+    longint last_cycle;
+    int rate;
+    batches = count_lines[1];
+    if (batches < 3) begin
+      fail($sformatf("%0d batches are too few for a rate", batches));
+      return;
+    end
+    first_word = expected_word(shadow[ADDRESS_BATCH_BASE[5:2]] + 4);
+    last_word = expected_word(shadow[ADDRESS_BATCH_BASE[5:2]] + 4 * (batches - 1));
+    if (first_word[31:20] != 0 || last_word[31:20] != 0) begin
+      fail("batch table missing from the expected image");
+      return;
+    end
+    first_prim = first_word;
+    last_prim = int'(last_word) - 1;
+    if (last_prim <= first_prim) begin
+      fail($sformatf("rate window from primitive %0d to %0d is empty", first_prim, last_prim));
+      return;
+    end
+    first_cycle = record_cycle(shadow[ADDRESS_PRIM_BASE[5:2]] + 3 * first_prim);
+    last_cycle = record_cycle(shadow[ADDRESS_PRIM_BASE[5:2]] + 3 * last_prim);
+    if (first_cycle < 0 || last_cycle <= first_cycle) begin
+      fail($sformatf("primitive records %0d and %0d written at cycles %0d and %0d", first_prim, last_prim,
+                     first_cycle, last_cycle));
+      return;
+    end
+    rate = int'((64'd1000 * longint'(last_prim - first_prim)) / (last_cycle - first_cycle));
+    $display("rate: primitives %0d to %0d written in cycles %0d to %0d, %0d per 1000 cycles",
+             first_prim, last_prim, first_cycle, last_cycle, rate);
+    if (rate_minimum < 0 || rate < rate_minimum) begin
+      rate_minimum = rate;
+    end
+  endfunction
+
+  function automatic void count_long_entries();
+    int unsigned base;
+    int units;
+    int unit;
+    int found;
+    logic [7:0] low;
+    base = shadow[ADDRESS_BIN_BASE[5:2]];
+    units = count_lines[2];
+    unit = 0;
+    found = 0;
+    while (unit < units) begin
+      if (!axi_slave.memory_data.exists(base + 2 * unit)) begin
+        fail($sformatf("bin unit %0d not written", unit));
+        return;
+      end
+      low = axi_slave.memory_data[base + 2 * unit];
+      if (low[0]) begin
+        found++;
+        unit += 3;
+      end else begin
+        unit += 1;
+      end
+    end
+    if (unit != units) begin
+      fail($sformatf("bin stream of %0d units ends inside a long entry", units));
+    end
+    long_entries += found;
+  endfunction
+
+  // register traffic while the frame runs
+  bit background_reads = 1'b0;
+  bit background_done = 1'b1;
+
+  task automatic read_during_traffic();
+    logic [31:0] value;
+    logic [31:0] previous [3];
+    logic [7:0] counters [3];
+    bit ignored_checked;
+    int started;
+    counters[0] = ADDRESS_PRIM_COUNT;
+    counters[1] = ADDRESS_BATCH_COUNT;
+    counters[2] = ADDRESS_BIN_COUNT;
+    previous[0] = 0;
+    previous[1] = 0;
+    previous[2] = 0;
+    ignored_checked = 1'b0;
+    background_done = 1'b0;
+    while (background_reads) begin
+      started = vertices_accepted[0] + vertices_accepted[1] + vertices_accepted[2] + vertices_accepted[3];
+      for (int counter = 0; counter < 3; counter++) begin
+        host.read(counters[counter], value);
+        if (started == 0) begin
+          continue;
+        end
+        if (value < previous[counter] || value > count_lines[counter]) begin
+          fail($sformatf("counter 0x%02x reads %0d after %0d, final %0d", counters[counter], value,
+                         previous[counter], count_lines[counter]));
+        end
+        previous[counter] = value;
+      end
+      started = vertices_accepted[0] + vertices_accepted[1] + vertices_accepted[2] + vertices_accepted[3];
+      host.read(ADDRESS_STATUS, value);
+      if (started > 0 && (value & STATUS_BUSY) == 0) begin
+        fail($sformatf("STATUS 0x%02x not busy during the frame", value));
+      end
+      if ((value & STATUS_FLUSH_DONE) != 0) begin
+        fail("FLUSH_DONE set before the flush");
+      end
+      if (!ignored_checked && (value & STATUS_BUSY) != 0) begin
+        host.write(ADDRESS_CULL, ~shadow[ADDRESS_CULL[5:2]]);
+        expect_register(ADDRESS_CULL, shadow[ADDRESS_CULL[5:2]]);
+        host.read(ADDRESS_STATUS, value);
+        if ((value & STATUS_WRITE_IGNORED) == 0) begin
+          fail("WRITE_IGNORED not set by a CULL write while busy");
+        end
+        host.write(ADDRESS_STATUS, STATUS_WRITE_IGNORED);
+        host.read(ADDRESS_STATUS, value);
+        if ((value & STATUS_WRITE_IGNORED) != 0) begin
+          fail("WRITE_IGNORED not cleared by writing 1");
+        end
+        ignored_checked = 1'b1;
+      end
+    end
+    if (!ignored_checked) begin
+      fail("the frame ended before a write while busy could be tried");
+    end
+    background_done = 1'b1;
+  endtask
+
+  // error responses while the frame runs
+  bit injection_done = 1'b1;
+
+  task automatic inject_errors();
+    logic [31:0] value;
+    int polls;
+    injection_done = 1'b0;
+    while (axi_slave.bursts_done < 2) begin
+      @(posedge clk);
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      axi_slave.pending_error = kind == 0 ? 2'b10 : 2'b11;
+      while (error_responses < kind + 1) begin
+        @(posedge clk);
+      end
+      polls = 0;
+      do begin
+        host.read(ADDRESS_STATUS, value);
+        polls++;
+      end while ((value & STATUS_AXI_ERROR) == 0 && polls < 20);
+      if ((value & STATUS_AXI_ERROR) == 0) begin
+        fail($sformatf("AXI_ERROR not set after a %s response", kind == 0 ? "SLVERR" : "DECERR"));
+      end
+      host.read(ADDRESS_STATUS, value);
+      if ((value & STATUS_AXI_ERROR) == 0) begin
+        fail("AXI_ERROR did not stay set");
+      end
+      if (kind == 0) begin
+        host.write(ADDRESS_STATUS, STATUS_AXI_ERROR);
+        host.read(ADDRESS_STATUS, value);
+        if ((value & STATUS_AXI_ERROR) != 0) begin
+          fail("AXI_ERROR not cleared by writing 1");
+        end
+      end
+    end
+    $display("SLVERR and DECERR responses each set AXI_ERROR");
+    injection_done = 1'b1;
+  endtask
+
+  // one whole frame
+  task automatic run_frame(input string directory, input bit reads, input bit errors_injected);
+    bit stopped_full;
+    logic [31:0] status_extra;
+    load_frame(directory);
+    prepare_frame();
+    if (reads) begin
+      background_reads = 1'b1;
+      fork
+        read_during_traffic();
+      join_none
+    end
+    if (errors_injected) begin
+      fork
+        inject_errors();
+      join_none
+    end
+    send_frame(stopped_full);
+    if (reads) begin
+      background_reads = 1'b0;
+      while (!background_done) begin
+        @(posedge clk);
+      end
+    end
+    status_extra = 32'h0;
+    if (errors_injected) begin
+      while (!injection_done) begin
+        @(posedge clk);
+      end
+      status_extra = STATUS_AXI_ERROR;
+    end
+    flush_frame(status_extra);
+    if (stopped_full) begin
+      core_reset(100);
+      restore_registers();
+    end
+    check_image(1'b1);
+    count_long_entries();
+    if (errors_injected) begin
+      host.write(ADDRESS_STATUS, STATUS_AXI_ERROR);
+      expect_register(ADDRESS_STATUS, count_lines[3]);
+    end
+  endtask
+
+  task automatic core_reset(input int cycles);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_core_cycles(READY_GRACE);
+    source_enable = 1'b0;
+    wait_core_cycles(cycles);
+    rst_n <= 1'b1;
+  endtask
+
+  function automatic int count_frames(input string case_name);
+    int frames;
+    frames = 0;
+    while (file_exists($sformatf("tests/cases/%s/f%0d/sizes.hex", case_name, frames))) begin
+      frames++;
+    end
+    return frames;
+  endfunction
+
+  task automatic run_case(input string case_name, input bit rate, input bit reads, input bit errors_injected);
+    int frames;
+    string prefix;
+    frames = count_frames(case_name);
+    if (frames == 0) begin
+      fail($sformatf("case %s has no frames", case_name));
+      return;
+    end
+    for (int frame = 0; frame < frames; frame++) begin
+      run_frame($sformatf("tests/cases/%s/f%0d", case_name, frame), reads, errors_injected);
+      if (rate) begin
+        measure_rate();
+      end
+    end
+    prefix = test_name == "workload" ? "" : {test_name, "_"};
+    if (rate) begin
+      $display("FIGURE %sprims_per_kcycle %0d", prefix, rate_minimum);
+    end
+    $display("FIGURE %slong_entries %0d", prefix, long_entries);
+    $display("axi: %0d bursts, %0d beats, at most %0d bursts outstanding", axi_checker.bursts_accepted,
+             axi_slave.beats_accepted, axi_checker.most_outstanding);
+  endtask
+
+  // waits until a share of the frame is written and a beat is waiting
+  task automatic wait_for_traffic(input int percent, input bit beat_waiting);
+    longint goal;
+    goal = expected_memory.num() * percent / 100;
+    while (axi_slave.bytes_written < goal || (beat_waiting && !axi_wvalid)) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // core reset in mid-traffic with AXI stalled around it
+  task automatic core_reset_in_traffic(input bit access_during, input bit access_after);
+    real rise_time;
+    wait_for_traffic(30, 1'b1);
+    axi_hold = 1'b1;
+    wait_core_cycles(4);
+    $display("core reset with %0d bursts outstanding, AWVALID %0d, WVALID %0d, WSTRB 0x%04x",
+             axi_checker.outstanding, axi_awvalid, axi_wvalid, axi_wstrb);
+    if (axi_checker.outstanding == 0 && !axi_awvalid && !axi_wvalid) begin
+      fail("no burst in flight at the core reset");
+    end
+    @(posedge clk);
+    rst_n <= 1'b0;
+    wait_core_cycles(READY_GRACE);
+    zero_strobe_window = 1'b1;
+    source_enable = 1'b0;
+    if (access_during) begin
+      start_waiting_read(ADDRESS_ID);
+    end
+    wait_core_cycles(30);
+    axi_hold = 1'b0;
+    wait_core_cycles(400);
+    if (access_during && waiting_done) begin
+      fail("register read completed during the core reset");
+    end
+    @(posedge clk);
+    rst_n <= 1'b1;
+    rise_time = $realtime;
+
+    if (access_during) begin
+      while (!waiting_done) begin
+        @(posedge clk);
+      end
+      if (waiting_value !== IDENTITY) begin
+        fail($sformatf("ID read across the core reset gave 0x%08x", waiting_value));
+      end
+      if (host.last_ack_time < rise_time) begin
+        fail("read acknowledged before the core reset ended");
+      end
+      $display("register read issued during the core reset acknowledged %0.1f ns after rst_n rose",
+               host.last_ack_time - rise_time);
+    end
+    if (access_after) begin
+      host.write(ADDRESS_TILE, 32'h2);
+      expect_register(ADDRESS_TILE, 32'h2);
+      $display("register write in the first register cycle after the core reset took effect");
+    end
+    expect_register(ADDRESS_STATUS, 32'h0);
+    expect_register(ADDRESS_PRIM_COUNT, 32'h0);
+    expect_register(ADDRESS_POS_BASE, 32'h0);
+    expect_register(ADDRESS_BIN_LIMIT, register_reset(ADDRESS_BIN_LIMIT));
+
+    if (!axi_checker.quiet() || !axi_slave.idle() || axi_awvalid || axi_wvalid) begin
+      fail($sformatf("AXI not drained after the core reset: %0d bursts outstanding", axi_checker.outstanding));
+    end
+    $display("drain: %0d beats presented with WSTRB zero, %0d new bursts", axi_checker.zero_strobe_beats,
+             axi_checker.window_addresses);
+    zero_strobe_window = 1'b0;
+  endtask
+
+  // power-on reset in mid-traffic, without a drain and with the memory fabric reset
+  task automatic power_on_reset_in_traffic();
+    wait_for_traffic(30, 1'b1);
+    $display("power-on reset with %0d bursts outstanding, AWVALID %0d, WVALID %0d", axi_checker.outstanding,
+             axi_awvalid, axi_wvalid);
+    @(posedge clk);
+    por_n <= 1'b0;
+    rst_n <= 1'b0;
+    wait_core_cycles(READY_GRACE);
+    source_enable = 1'b0;
+    wait_core_cycles(60);
+    por_n <= 1'b1;
+    rst_n <= 1'b1;
+    expect_register(ADDRESS_STATUS, 32'h0);
+    expect_register(ADDRESS_BATCH_COUNT, 32'h0);
+    if (axi_awvalid || axi_wvalid) begin
+      fail("AXI valid after the power-on reset");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    string directory;
+    power_on(1'b1);
+    directory = "tests/cases/workload/f0";
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      load_frame(directory);
+      restore_registers();
+      prepare_frame();
+      source_enable = 1'b1;
+      if (attempt < 2) begin
+        core_reset_in_traffic(attempt == 0, attempt == 1);
+      end else begin
+        power_on_reset_in_traffic();
+      end
+      check_image(1'b0);
+    end
+    restore_registers();
+    run_case("workload", 1'b0, 1'b0, 1'b0);
+  endtask
+
+  // status polling across a core reset
+  bit  polling = 1'b0;
+  int  polls_before = 0;
+  int  polls_after = 0;
+  int  polls_across = 0;
+  real fall_time = 0.0;
+  real release_time = 0.0;
+
+  bit interrupted_done = 1'b0;
+
+  task automatic poll_status();
+    real issued;
+    logic [31:0] value;
+    while (polling) begin
+      issued = $realtime;
+      host.read(ADDRESS_STATUS, value);
+      if (fall_time == 0.0) begin
+        polls_before++;
+      end else if (issued < release_time || release_time == 0.0) begin
+        polls_across++;
+      end else begin
+        polls_after++;
+      end
+      host.read(ADDRESS_ID, value);
+      if (value !== IDENTITY) begin
+        fail($sformatf("ID read 0x%08x while polling across the core reset", value));
+      end
+    end
+  endtask
+
+  task automatic test_reg_reset();
+    string directory;
+    bit stopped_full;
+
+    power_on(1'b0);
+    directory = "tests/cases/workload/f0";
+
+    // register domain alone
+    load_frame(directory);
+    prepare_frame();
+    source_enable = 1'b1;
+    wait_for_traffic(25, 1'b0);
+    interrupted_done = 1'b0;
+    fork
+      begin
+        logic [31:0] lost;
+        host.access(1'b0, ADDRESS_PRIM_COUNT, 32'h0, lost, interrupted_done);
+      end
+    join_none
+    @(posedge reg_clk);
+    @(posedge reg_clk);
+    if (!csr_req || csr_ack) begin
+      fail("no register access in flight at the register reset");
+    end
+    reg_rst_n <= 1'b0;
+    repeat (12) @(posedge reg_clk);
+    if (interrupted_done) begin
+      fail("the access cut by the register reset was acknowledged");
+    end
+    reg_rst_n <= 1'b1;
+    expect_register(ADDRESS_ID, IDENTITY);
+    $display("register read in the first register cycle after the register reset completed");
+    expect_register(ADDRESS_TILE_BASE, shadow[ADDRESS_TILE_BASE[5:2]]);
+    send_frame(stopped_full);
+    flush_frame(32'h0);
+    check_image(1'b1);
+
+    // status polling across a core reset
+    load_frame(directory);
+    prepare_frame();
+    source_enable = 1'b1;
+    polls_before = 0;
+    polls_after = 0;
+    polls_across = 0;
+    fall_time = 0.0;
+    release_time = 0.0;
+    polling = 1'b1;
+    fork
+      poll_status();
+    join_none
+    wait_for_traffic(30, 1'b0);
+    while (polls_before < 3) begin
+      @(posedge clk);
+    end
+    @(posedge clk);
+    rst_n <= 1'b0;
+    fall_time = $realtime;
+    wait_core_cycles(READY_GRACE);
+    source_enable = 1'b0;
+    wait_core_cycles(300);
+    rst_n <= 1'b1;
+    release_time = $realtime;
+    wait_core_cycles(300);
+    polling = 1'b0;
+    while (host.busy) begin
+      @(posedge clk);
+    end
+    $display("STATUS polls: %0d before the core reset, %0d waiting across it, %0d after", polls_before,
+             polls_across, polls_after);
+    if (polls_before == 0 || polls_across == 0 || polls_after == 0) begin
+      fail("polling did not span the core reset");
+    end
+    if (!axi_checker.quiet() || !axi_slave.idle()) begin
+      fail("AXI not drained after the core reset");
+    end
+    check_image(1'b0);
+  endtask
+
+  initial begin : main
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    void'($value$plusargs("test=%s", test_name));
+    axi_slave.response_latency_min = 1;
+    axi_slave.response_latency_max = 10;
+
+    case (test_name)
+      "workload", "strip", "multitile", "fresh", "culled": begin
+        power_on(1'b0);
+        run_case(test_name, 1'b1, 1'b0, 1'b0);
+      end
+      "mixed": begin
+        vertex_gap = 25;
+        index_gap = 25;
+        axi_slave.aw_ready_percent = 60;
+        axi_slave.w_ready_percent = 70;
+        axi_slave.response_latency_min = 0;
+        axi_slave.response_latency_max = 100;
+        power_on(1'b0);
+        run_case("mixed", 1'b0, 1'b1, 1'b0);
+      end
+      "core_reset": begin
+        axi_slave.response_latency_min = 20;
+        axi_slave.response_latency_max = 60;
+        test_core_reset();
+      end
+      "reg_reset": begin
+        test_reg_reset();
+      end
+      "limits": begin
+        power_on(1'b0);
+        run_case("limits", 1'b0, 1'b0, 1'b0);
+        if (frames_with_full == 0) begin
+          fail("no frame of case limits reached a limit");
+        end
+      end
+      "axi_error": begin
+        power_on(1'b0);
+        run_case("errors", 1'b0, 1'b0, 1'b1);
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    wait_core_cycles(500);
+    finish_run();
+  end
+
+  initial begin : absolute_limit
+    #(period_ns * 3.0e6);
+    fail("simulation time limit");
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,75 @@
+`timescale 1ns/1ps
+
+module stream_source #(
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 16384
+) (
+  input  logic             clk,
+  input  logic [63:0]      cycle,
+  input  logic             enable,
+  input  int               gap_percent,
+  output logic             valid,
+  input  logic             ready,
+  output logic [WIDTH-1:0] data,
+  output int               accepted,
+  output int               total,
+  output logic [63:0]      last_accept_cycle
+);
+
+  logic [WIDTH-1:0] words [DEPTH];
+  logic [63:0] accept_cycle [DEPTH];
+  int errors = 0;
+
+  initial begin
+    valid = 1'b0;
+    data = '0;
+    accepted = 0;
+    total = 0;
+    last_accept_cycle = '0;
+  end
+
+  task automatic load(input string path, input int lines);
+    int descriptor;
+    if (lines < 0 || lines > DEPTH) begin
+      $display("BENCH FAIL %m: %s has %0d lines, the bench holds %0d", path, lines, DEPTH);
+      errors++;
+      lines = 0;
+    end
+    if (lines > 0) begin
+      descriptor = $fopen(path, "r");
+      if (descriptor == 0) begin
+        $display("BENCH FAIL %m: cannot read %s", path);
+        errors++;
+        lines = 0;
+      end else begin
+        $fclose(descriptor);
+        $readmemh(path, words, 0, lines - 1);
+      end
+    end
+    total = lines;
+    accepted = 0;
+  endtask
+
+  // the word in flight is dropped only when the bench abandons the stream
+  always @(posedge clk) begin
+    bit transfer;
+    transfer = valid && ready;
+    if (transfer) begin
+      accept_cycle[accepted] = cycle;
+      last_accept_cycle = cycle;
+      accepted = accepted + 1;
+    end
+
+    if (!enable || accepted >= total) begin
+      valid <= 1'b0;
+    end else if (valid && !transfer) begin
+      valid <= 1'b1;
+    end else if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= 1'b1;
+      data <= words[accepted];
+    end
+  end
+
+endmodule
