@@ -27,7 +27,6 @@
     "rtl/top/pa_binner_queue.sv",
     "rtl/top/pa_tile_bank_map.sv",
     "rtl/top/pa_tile_banks.sv",
-    "rtl/top/pa_tile_flags.sv",
     "rtl/top/pa_tile_write_buffer.sv",
     "rtl/top/pa_tile_update.sv",
     "rtl/top/pa_tile_dump.sv",
