@@ -7,7 +7,8 @@ working concrete cases through it: ordinary operation, limits, errors and mode
 changes, and every budget recomputed. Each row below is a fault shown by a
 failing case, with the fix now in *Alioth-PA plan* and *Alioth-PA interface*
 and the run that covers it. The revised plan was checked again in the same
-way, which gave rows R2-1 to R2-6.
+way, which gave rows R2-1 to R2-6. Row R3-1 was found by the workload run of
+the top bench.
 
 Severity is high where a requirement could not be met as planned, and medium
 where the design would fail without a change that the plan had not foreseen.
@@ -175,6 +176,16 @@ the slice bench ``pa_slice_tb``.
      - A flush returns the batch number and the rotation to zero, so the
        first batch of every frame goes to slice 0.
      - ``+test=mixed``, ``+test=limits``
+   * - R3-1
+     - The last batch of each slice in a frame, or any batch whose vertices
+       arrive late, took index words at half rate, because a registered
+       ``idx_ready`` could not stop after a batch-end word.
+     - medium
+     - The one word that arrives after a batch-end word while the next
+       buffer is not loaded is held in the index register, with
+       ``idx_ready`` low, and starts once its batch's last vertex is written.
+       Its latency counts from the later of its acceptance and that write.
+     - ``+test=workload`` (``prims_per_kcycle``), ``+test=latency``
 
 DR2. With the port ready from the cycle of acceptance, the first queued
 primitive leaves two cycles later under the grant rule, so at most eight

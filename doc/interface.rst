@@ -321,8 +321,9 @@ order, with ``pos_last`` set on the batch's last vertex.
 
 A slice holds two batch buffers. One loads while the other is read by the
 index words of the previous batch. ``vtx_ready`` is low while the next write
-would land in a buffer whose batch is still being assembled, and also while
-the slice cannot queue another position record. The batch builder may count a
+would land in a buffer whose batch is still being assembled, and it also falls
+when the position queue fills. A vertex accepted in the cycle that the queue
+fills waits in the slice's input register and is never lost. The batch builder may count a
 buffer as free 10 cycles after the last index word of its batch was accepted,
 and the slice has released it by then.
 
@@ -354,10 +355,12 @@ Index stream
    * - 31:24
      - reserved, zero, ignored
 
-The index words of a batch are accepted only after the batch's last vertex is
+The index words of a batch are accepted once the batch's last vertex is
 written and the slice's previous batch has ended. Words presented earlier wait
-with ``idx_ready`` low. A slot beyond the batch's vertex count reads whatever
-its slot holds, which is undefined and not checked.
+with ``idx_ready`` low, except the word after a batch-end word, which may be
+accepted before its batch is loaded and is then held in the slice. A slot
+beyond the batch's vertex count reads whatever its slot holds, which is
+undefined and not checked.
 
 Topologies
 ----------
@@ -480,12 +483,15 @@ ordering.
 Latency
 -------
 
-An index word accepted in cycle 0 yields its primitive on the ``prim`` port
-in cycle 8 when nothing is ahead of it and the port is ready, and in cycle 10
-at the latest whenever ``prim_ready`` stays high from cycle 0 on, however long
-the slice has waited before. The cache is read exactly two cycles after the index
-word is accepted. ``idx_ready`` is held low while the primitives ahead of the
-next word would break this bound. While a batch is being assembled and
+An index word accepted in cycle 0 yields its primitive on the ``prim`` port in
+cycle 8 when nothing is ahead of it and the port is ready, and in cycle 10 at
+the latest whenever ``prim_ready`` stays high from cycle 0 on, however long
+the slice has waited before. The cache is read exactly two cycles after the
+index word is accepted. An index word that arrives before its batch's vertices
+are all written is held. Its cache read comes two cycles after the batch's
+last vertex write, and its bound counts from the later of its acceptance and
+that write. ``idx_ready`` is held low while the primitives ahead of the next
+word would break this bound. While a batch is being assembled and
 ``prim_ready`` stays high, the slice accepts one index word per cycle.
 
 

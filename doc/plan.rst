@@ -236,7 +236,10 @@ Assembler pipeline
 
 The pipeline behind the index register has a fixed length and never stalls,
 so the cache is read exactly two cycles after an index word is accepted,
-whatever the ``prim`` port does.
+whatever the ``prim`` port does. The one word that can arrive after a
+batch-end word before the next batch's vertices are all written is held in the
+index register, with ``idx_ready`` low, and read two cycles after the batch's
+last vertex write.
 
 .. list-table::
    :header-rows: 1
@@ -276,7 +279,9 @@ decided only in cycle 6. In the worst case ``prim_ready`` rises in the very
 cycle of acceptance. Under the grant rule of the ``prim`` bus the first word
 then leaves in cycle 2 and one word leaves in each cycle after, so the new
 primitive leaves in cycle 2 + *Q*, and never before cycle 8. The bound of 10
-cycles gives *Q* at most 8.
+cycles gives *Q* at most 8. A held word counts from the later of its
+acceptance and its batch's last vertex write, since nothing enters ahead of it
+while it waits and it is counted among the primitives ahead of the next word.
 
 ``idx_ready`` is a boundary register, so the slice sets it one cycle ahead. It
 assumes that the word offered now will be accepted and counts the word on the

@@ -104,6 +104,7 @@ module pa_slice (
     vertex_last <= vtx_last;
   end
 
+  // an index word that arrives before its batch is loaded stays here while idx_ready is low
   pa_clock_gate u_index_clock_gate (
     .clk         (clk),
     .enable      (idx_ready),

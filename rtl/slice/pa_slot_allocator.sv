@@ -26,13 +26,15 @@ module pa_slot_allocator (
   logic       load_buffer;
   logic [1:0] buffer_loaded;
   logic       index_granted;
+  logic       index_held;
 
   logic       vertex_pending;
   logic       vertex_held_next;
   logic       load_buffer_next;
   logic [1:0] buffer_loaded_next;
+  logic       index_waiting;
+  logic       index_held_next;
   logic       index_buffer_next;
-  logic       next_batch_loaded;
   logic       position_fits;
   logic [3:0] words_in_flight;
   logic [4:0] occupancy;
@@ -57,9 +59,10 @@ module pa_slot_allocator (
     end
   end
 
-  // vtx_ready is set a cycle ahead, so one vertex after a batch end can arrive while
-  // its buffer still assembles. It waits in the port register as held.
-  assign position_fits = (position_count_next == 2'd0) | ((position_count_next == 2'd1) & !vtx_ready);
+  // vtx_ready is set a cycle ahead, so one vertex after a batch end or one that finds
+  // the position queue full can arrive and not be written. It waits in the port
+  // register as held, and the register is reloaded only while its vertex is written.
+  assign position_fits = (position_count_next != 2'd2) | !vtx_ready;
   assign vtx_ready_next = !vertex_held_next & !buffer_loaded_next[load_buffer_next] & position_fits;
 
   always_ff @(posedge clk) begin
@@ -82,15 +85,18 @@ module pa_slot_allocator (
     end
   end
 
-  // index words of the assembling buffer
-  assign index_present = index_valid & index_granted;
+  // one word after a batch end can likewise arrive before its batch is loaded. It
+  // waits in the index register as held and starts once the batch's last vertex is in.
+  assign index_waiting = (index_valid & index_granted) | index_held;
+  assign index_present = index_waiting & buffer_loaded[index_buffer];
+  assign index_held_next = index_waiting & !index_present;
   assign index_buffer_next = index_buffer ^ (index_present & index_batch_end);
 
-  // primitives ahead of a new word are the FIFO entries, the word that may arrive now,
-  // the index register and stages 1 to 5. At most 8 of them keep every primitive
-  // within 10 cycles of a ready port.
+  // primitives ahead of a new word are the FIFO entries, the word that may arrive now
+  // or a held one, the index register and stages 1 to 5. At most 8 of them keep every
+  // primitive within 10 cycles of a ready port.
   always_comb begin
-    words_in_flight = {3'd0, idx_ready};
+    words_in_flight = {3'd0, idx_ready | index_held_next};
     for (int stage = 0; stage < 6; stage++) begin
       words_in_flight = words_in_flight + {3'd0, stage_busy[stage]};
     end
@@ -98,26 +104,22 @@ module pa_slot_allocator (
 
   assign occupancy = {1'b0, queue_count_next} + {1'b0, words_in_flight};
 
-  // the word of this cycle may end the batch, so a following word needs the next batch
-  // loaded as well, or idx_ready drops for a cycle. While a batch end waits in the
-  // index register, the other buffer still holds the batch that it ends.
-  assign next_batch_loaded = buffer_loaded_next[!index_buffer_next] & !(index_present & index_batch_end);
-  assign idx_ready_next = buffer_loaded_next[index_buffer_next]
-                        & (next_batch_loaded | !idx_ready)
-                        & (occupancy <= 5'd8);
+  assign idx_ready_next = buffer_loaded_next[index_buffer_next] & (occupancy <= 5'd8);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       index_granted <= 1'b0;
+      index_held <= 1'b0;
       index_buffer <= 1'b0;
       idx_ready <= 1'b0;
     end else begin
       index_granted <= idx_ready;
+      index_held <= index_held_next;
       index_buffer <= index_buffer_next;
       idx_ready <= idx_ready_next;
     end
   end
 
-  assign idle = (buffer_loaded == 2'b00) & (write_slot == 6'd0) & !vertex_pending & !index_present;
+  assign idle = (buffer_loaded == 2'b00) & (write_slot == 6'd0) & !vertex_pending & !index_waiting;
 
 endmodule
