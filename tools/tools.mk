@@ -17,6 +17,13 @@ define synthesize
 	$(SYNTH) tools/synthesize.tcl 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
 endef
 
+# the tree builder spends skew on timing unless a limit bounds it; the limit is the level's setting
+export CLOCK_TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW)
+
+# the router's hold repair also pads ends that meet the margin narrowly, over a thousand cells in the
+# slice, unless it keeps to the ends that miss
+export HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # one layout stage: $(call layout_stage,SCRIPT,LOG)
 define layout_stage
 	$(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
@@ -33,6 +40,12 @@ define equivalence
 	CLOCKS="$(call design_clocks,$(1))" HINTS=$(BUILD)/$(1)/synth/stages PLATFORM_DIR=$(PLATFORM_DIR) \
 	THREADS=$(THREADS) tools/equivalence.sh $(2) $(BUILD)/$(1)/equivalence
 endef
+
+# the project's own checks: the simulator for the scan shift and reset runs, and a timing session on a
+# saved layout for the clock check, each given the rest of its command line by the check's script
+SIM := poppy
+SIMULATE = $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify
+LAYOUT_SCRIPT = $(PNR) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
 # the four tools and the sign-off command come with the machine, not from a package
 .PHONY: check-tools
