@@ -10,7 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 
 LEVELS := pa_slice alioth_pa
-LAYOUT_STEPS := floorplan scan_swap pdn global_place scan_stitch detail_place
+LAYOUT_STEPS := floorplan scan_swap pdn global_place scan_stitch detail_place clock_tree global_route detail_route fill final
 
 # macros and hardened blocks of each level
 MACROS_pa_slice := fakeram7_64x256
@@ -64,7 +64,7 @@ export LEVEL RESULTS_DIR NETLIST SDC MACROS BLOCK_LEFS BLOCK_LIBS PLATFORM_DIR T
 LAYOUT_INPUTS := flow/kit.tcl flow/$(LEVEL).mk tools/tools.mk $(wildcard constraints/$(LEVEL).*.sdc) \
   $(BLOCK_LEFS) $(BLOCK_LIBS)
 
-.PHONY: $(LAYOUT_STEPS) netlist targets abstract report picture bumps
+.PHONY: $(LAYOUT_STEPS) netlist targets abstract report picture bumps gds views routed_picture
 
 # floorplan: outline, macros and pins planned from the netlist
 PLAN_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -89,6 +89,43 @@ $(eval $(call layout_rules,pdn,2_2_power,2_1_scan,flow/pdn.tcl flow/$(LEVEL).pdn
 $(eval $(call layout_rules,global_place,3_1_global_place,2_2_power,flow/global_place.tcl))
 $(eval $(call layout_rules,scan_stitch,3_2_scan_stitch,3_1_global_place,flow/scan_stitch.tcl))
 $(eval $(call layout_rules,detail_place,3_3_detail_place,3_2_scan_stitch,flow/detail_place.tcl))
+
+# clock tree and routing, timed at the slow and fast corners
+CORNER_SCRIPTS := flow/corners.tcl flow/figures.tcl
+$(eval $(call layout_rules,clock_tree,4_1_clock_tree,3_3_detail_place,flow/clock_tree.tcl $(CORNER_SCRIPTS)))
+$(eval $(call layout_rules,global_route,5_1_global_route,4_1_clock_tree,flow/global_route.tcl $(CORNER_SCRIPTS)))
+$(eval $(call layout_rules,detail_route,5_2_detail_route,5_1_global_route,flow/detail_route.tcl flow/corners.tcl))
+$(eval $(call layout_rules,fill,5_3_fill,5_2_detail_route,flow/fill.tcl flow/corners.tcl))
+$(eval $(call layout_rules,final,final,5_3_fill,flow/final.tcl $(CORNER_SCRIPTS)))
+$(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb ;
+
+# GDS: the routed DEF with the kit's cell layouts; the SRAMs have none in the kit and stay black boxes
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+$(RESULTS_DIR)/gds.key: $(RESULTS_DIR)/final.def flow/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) \
+  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLAN_LEFS)
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/gds.key
+	python3 flow/merge_gds.py --def $(RESULTS_DIR)/final.def --top $(LEVEL) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLAN_LEFS) $(BLOCK_LEFS) --gds $(CELL_GDS) \
+	  --black-boxes $(MACROS) --output $@ 2>&1 | tee $(RESULTS_DIR)/gds.log
+gds: $(RESULTS_DIR)/final.gds
+
+# views of the routed level for the one above: the abstract, and a timing view per corner from a session
+# with that corner alone
+VIEW_SDC := constraints/$(LEVEL).views.sdc
+export VIEW_SDC
+$(RESULTS_DIR)/views_routed.key: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/views.tcl flow/corners.tcl $(LAYOUT_INPUTS)
+$(RESULTS_DIR)/views/routed/$(LEVEL).lef: $(RESULTS_DIR)/views_routed.key
+	CORNERS=slow $(call layout_stage,flow/views.tcl,$(RESULTS_DIR)/views_slow.log)
+	CORNERS=typical $(call layout_stage,flow/views.tcl,$(RESULTS_DIR)/views_typical.log)
+	CORNERS=fast $(call layout_stage,flow/views.tcl,$(RESULTS_DIR)/views_fast.log)
+views: $(RESULTS_DIR)/views/routed/$(LEVEL).lef
+
+# picture of the routed level
+$(RESULTS_DIR)/routed_picture.key: $(RESULTS_DIR)/final.def flow/picture.py
+$(RESULTS_DIR)/$(LEVEL)_routed.png: $(RESULTS_DIR)/routed_picture.key
+	python3 flow/picture.py --def $(RESULTS_DIR)/final.def --output $@ \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLAN_LEFS) $(BLOCK_LEFS)
+routed_picture: $(RESULTS_DIR)/$(LEVEL)_routed.png
 
 # gate netlist of the placed and stitched level, for the equivalence check
 $(RESULTS_DIR)/3_3_detail_place.v: $(RESULTS_DIR)/3_3_detail_place.odb
@@ -131,7 +168,7 @@ targets: $(RESULTS_DIR)/3_3_detail_place.odb flow/check_floorplan.py
 endif
 
 # a level's layout target, such as pa_slice-global_place, runs in a make of its own
-LEVEL_TARGETS := $(LAYOUT_STEPS) netlist targets abstract report picture bumps
+LEVEL_TARGETS := $(LAYOUT_STEPS) netlist targets abstract report picture bumps gds views routed_picture
 $(foreach level,$(LEVELS),$(foreach target,$(LEVEL_TARGETS),\
   $(eval .PHONY: $(level)-$(target))\
   $(eval $(level)-$(target): $(BUILD)/$(level)/synth.v ; +$$(MAKE) --no-print-directory LEVEL=$(level) $(target))))
@@ -160,3 +197,73 @@ equivalence-pa_slice: pa_slice-netlist
 
 ci: $(addprefix signoff-design-,$(LEVELS)) synth pa_slice-detail_place equivalence-pa_slice \
   $(addprefix early-,$(LEVELS)) pa_slice-targets
+
+# project checks beyond the sign-off command, each run as LEVEL-CHECK, such as pa_slice-scan: the shift
+# simulation, chain balance, four-state reset, clock tree and threshold-voltage share
+CHECK_TARGETS := scan chains reset clocks vt
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 4
+CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
+SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+
+$(foreach level,$(LEVELS),$(foreach target,$(CHECK_TARGETS),\
+  $(eval .PHONY: $(level)-$(target))\
+  $(eval $(level)-$(target): ; +$$(MAKE) --no-print-directory LEVEL=$(level) $(target))))
+
+# the top's checks take the slice's netlist, chain order and views
+alioth_pa-scan: pa_slice-netlist pa_slice-abstract
+alioth_pa-chains alioth_pa-clocks alioth_pa-vt: pa_slice-abstract
+
+# the kit's cell models in every threshold flavour, a run-time copy outside the repository
+$(CELL_MODELS): tests/scan/cell_models.py
+	python3 tests/scan/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --output $@
+
+ifdef LEVEL
+
+.PHONY: $(CHECK_TARGETS)
+MACRO_MODELS := $(foreach macro,$(sort $(MACROS_pa_slice) $(MACROS)),models/$(macro).sv)
+
+# shift simulation of the stitched netlist; SCAN_STAGE names a later one, such as the routed netlist
+SCAN_STAGE ?= 3_3_detail_place
+SCAN_NETLISTS := $(RESULTS_DIR)/$(SCAN_STAGE).v $(if $(BLOCK_LEFS),$(BUILD)/pa_slice/$(SCAN_STAGE).v)
+SCAN_TESTER_pa_slice := --clock clk --phases 1 --period 10 --hold rst_n=1
+SCAN_TESTER_alioth_pa := --clock test_clk --phases 4 --period 2.5 --clear-cycles 8 \
+  --hold rst_n=1 por_n=1 reg_rst_n=1 \
+  --block $(foreach slice,$(SLICES),$(slice)=pa_slice:$(BUILD)/pa_slice/scan_order.txt:$(subst u_slice,,$(slice)))
+scan: $(CELL_MODELS) $(if $(filter 3_3_detail_place,$(SCAN_STAGE)),$(RESULTS_DIR)/3_3_detail_place.v)
+	python3 tests/scan/shift_test.py --top $(LEVEL) --netlist $(SCAN_NETLISTS) --order $(RESULTS_DIR)/scan_order.txt \
+	  $(SCAN_TESTER_$(LEVEL)) --cells $(CELL_MODELS) --model $(MACRO_MODELS) --work $(CHECKS)/$(LEVEL)/scan \
+	  --simulate "$(SIMULATE)"
+
+# chain lengths of the level's own flops
+chains: $(RESULTS_DIR)/3_2_scan_stitch.odb
+	python3 tests/scan/chain_balance.py --level $(LEVEL) --order $(RESULTS_DIR)/scan_order.txt
+
+# four-state reset from all-X, on the RTL and on the synthesized netlist, both run before the verdict
+RESET_NETLISTS := $(RESULTS_DIR)/synth.v $(if $(BLOCK_LEFS),$(BUILD)/pa_slice/synth.v)
+reset: $(CELL_MODELS) $(RESET_NETLISTS)
+	status=0; \
+	python3 tests/reset/reset_test.py --name "$(LEVEL) RTL" --bench $(LEVEL)_reset_tb --work $(CHECKS)/$(LEVEL)/reset_rtl \
+	  --sources $(CELL_MODELS) $(MACRO_MODELS) $(call design_files,$(LEVEL)) --simulate "$(SIMULATE)" || status=1; \
+	python3 tests/reset/reset_test.py --name "$(LEVEL) netlist" --bench $(LEVEL)_reset_tb \
+	  --work $(CHECKS)/$(LEVEL)/reset_netlist --sources $(CELL_MODELS) $(MACRO_MODELS) $(RESET_NETLISTS) \
+	  --simulate "$(SIMULATE)" || status=1; \
+	exit $$status
+
+# insertion delay, skew and shift-phase windows at both corners; the top adds each slice's own figures
+# behind its clock pin, so the slice is checked first; CLOCK_SPEF gives extracted parasitics
+CLOCK_STAGE ?= 4_1_clock_tree
+CLOCK_SPEF ?=
+CLOCK_FIGURES := $(CHECKS)/$(LEVEL)/clocks/figures.json
+clocks: $(RESULTS_DIR)/$(CLOCK_STAGE).odb
+	python3 flow/check_clocks.py --level $(LEVEL) --database $< $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) \
+	  $(if $(BLOCK_LEFS),--block-masters pa_slice \
+	    --block $(foreach slice,$(SLICES),$(slice)=$(CHECKS)/pa_slice/clocks/figures.json)) \
+	  --runner "$(LAYOUT_SCRIPT)" --work $(CHECKS)/$(LEVEL)/clocks --figures $(CLOCK_FIGURES)
+
+# SLVT share of the level's own cells, from the placed DEF unless VT_DESIGN names another netlist or DEF
+VT_DESIGN ?= $(RESULTS_DIR)/3_3_detail_place.def
+vt: $(if $(filter $(RESULTS_DIR)/3_3_detail_place.def,$(VT_DESIGN)),$(RESULTS_DIR)/3_3_detail_place.odb)
+	python3 flow/check_vt.py --level $(LEVEL) $(VT_DESIGN)
+
+endif

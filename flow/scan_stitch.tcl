@@ -254,4 +254,27 @@ puts $report "scan_enable_buffers $buffers"
 close $report
 puts [read [open $::env(RESULTS_DIR)/scan_chains.txt]]
 
+# chain order, from scan_in to scan_out, for the shift simulation and the balance check: each flop,
+# each hardened block with the chain of its own that it carries, and each lockup latch with its clock net
+set order [open $::env(RESULTS_DIR)/scan_order.txt w]
+for {set j 0} {$j < [llength $chains]} {incr j} {
+  puts $order "chain $j scan_in\[$j\] scan_out\[$j\]"
+  foreach flop [lindex $chains $j] {
+    puts $order "flop [plain_name $flop] [[$flop getMaster] getName]"
+  }
+  set previous {}
+  foreach slice $blocks {
+    if {$previous ne {}} {
+      set latch [$block findInst "scan_lockup_[plain_name $slice]_$j"]
+      if {$latch eq "NULL"} {
+        error "no lockup latch before [plain_name $slice] on chain $j"
+      }
+      puts $order "lockup [plain_name $latch] [[$latch getMaster] getName] [plain_name [[$latch findITerm CLK] getNet]]"
+    }
+    puts $order "block [plain_name $slice] [[$slice getMaster] getName] $j"
+    set previous $slice
+  }
+}
+close $order
+
 write_db $::env(RESULTS_DIR)/3_2_scan_stitch.odb
