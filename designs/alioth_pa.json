@@ -104,7 +104,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=limits",
-      "+test=axi_error"
+      "+test=axi_error",
+      "+test=planes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -36,9 +36,10 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=latency",
-      "+test=topologies",
-      "+test=backpressure"
+      "+test=latency +slice=all",
+      "+test=topologies +slice=all",
+      "+test=backpressure +slice=all",
+      "+test=clipping +slice=all"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3,7 +3,7 @@ import shutil
 from pathlib import Path
 
 from slice_model import (TOPOLOGY_FAN, TOPOLOGY_STRIP, TYPE_LINE, TYPE_NULL, TYPE_POINT,
-                         TYPE_TRIANGLE, Primitive, float_bits, make_index, make_vertex, run_slice)
+                         TYPE_TRIANGLE, Primitive, Vertex, float_bits, make_index, make_vertex, run_slice)
 from top_model import (ADDRESS_BATCH_BASE, ADDRESS_BATCH_LIMIT, ADDRESS_BIN_BASE, ADDRESS_BIN_LIMIT, ADDRESS_CULL,
                        ADDRESS_POS_BASE, ADDRESS_PRIM_BASE, ADDRESS_PRIM_LIMIT, ADDRESS_STATUS, ADDRESS_TILE,
                        ADDRESS_TILE_BASE, RESET_VALUES, candidate_tiles, run_frame)
@@ -442,6 +442,307 @@ def case_errors(generator):
     return [mesh_frame(generator, 8, bands=1)]
 
 
+# clipping and planes, outcode probes for the slice and top benches
+
+SIGN = 0x80000000
+MAGNITUDE = 0x7FFFFFFF
+ONE = 0x3F800000
+OUTCODE_BITS = 6
+
+# one outcode bit each (left, right, bottom, top, near, far) at w = 1
+PLANE_REFERENCES = [(-2.0, 0.0, 0.5), (2.0, 0.0, 0.5), (0.0, -2.0, 0.5), (0.0, 2.0, 0.5), (0.0, 0.0, -0.5),
+                    (0.0, 0.0, 2.0)]
+REFERENCE_SCREENS = [(96 * 16, 96 * 16), (160 * 16, 96 * 16)]
+COMPACT_SCREENS = [(1600, 1600), (1664, 1600)]
+
+
+def signed(magnitude, negative):
+    return (magnitude & MAGNITUDE) | (SIGN if negative else 0)
+
+
+def near_magnitudes(base):
+    values = [base]
+    if base > 0:
+        values.append(base - 1)
+    if base < MAGNITUDE:
+        values.append(base + 1)
+    return values
+
+
+def probe_vertices(generator):
+    # keys of x, y and z just inside, on and just outside the planes at w, both signs of w
+    bases = [ONE, 0x00000001, 0x00800000, 0x7F7FFFFF, 0x2AAAAAAA, 0x55555555, 0x40490FDB, 0x3A83126F,
+             0x7F800000, 0x7FC00001]
+    bases += [base ^ MAGNITUDE for base in bases]
+    bases += [generator.randrange(2, MAGNITUDE - 1) for _ in range(4)]
+    bases = sorted(set(bases))
+    vertices = []
+    for base in bases:
+        for w_negative in (0, 1):
+            choices = [(magnitude, negative) for magnitude in near_magnitudes(base) for negative in (0, 1)]
+            for number in range(len(choices)):
+                x = choices[number]
+                y = choices[(number + 2) % len(choices)]
+                z = choices[(number + 4) % len(choices)]
+                vertices.append((signed(*x), signed(*y), signed(*z), signed(base, w_negative)))
+
+    # a single bit above or below w, and one-hot magnitudes against -0 and +0
+    for bit in range(31):
+        flag = 1 << bit
+        base = generator.randrange(1, MAGNITUDE) & ~flag
+        for w_negative in (0, 1):
+            vertices.append((signed(base | flag, bit % 2), signed(base | flag, 1 - bit % 2),
+                             signed(base | (flag - 1), w_negative), signed(base, w_negative)))
+            vertices.append((signed(base | (flag - 1), 1 - w_negative), signed(base, bit % 2),
+                             signed(base | flag, 1), signed(base | flag, w_negative)))
+        for negative in (0, 1):
+            vertices.append((signed(flag, negative), signed(flag, 1 - negative), signed(flag, negative), SIGN))
+        vertices.append((SIGN, 0, 0, signed(flag, 1)))
+        vertices.append((0, SIGN, SIGN, signed(flag, 0)))
+    for signs in range(16):
+        vertices.append(tuple(SIGN if (signs >> number) & 1 else 0 for number in range(4)))
+    return vertices
+
+
+def probe_screen(spec, tile_shift, compact):
+    # away from the line through the reference screens, so no probe triangle has zero area
+    if compact:
+        return spec.random.randrange(1536, 1728), spec.random.randrange(1616, 1728)
+    limit = min(SCREEN_MAX, (4096 << tile_shift) + 256)
+    while True:
+        screen_x = spec.random.randrange(limit)
+        screen_y = spec.random.randrange(limit)
+        if abs(screen_y - REFERENCE_SCREENS[0][1]) > 8:
+            return screen_x, screen_y
+
+
+def oriented(spec, order, screens):
+    points = [screens[slot] for slot in order]
+    if spec.cull_back and (area2(points) > 0) != bool(spec.front_ccw):
+        order = [order[0], order[2], order[1]]
+    return order
+
+
+def probe_batches(spec, vertices, per_batch, compact=False):
+    # each vertex against two references of one plane in every row, so a probe is culled exactly when
+    # the vertex has that plane's outcode bit. Compact probes stay on a few tiles and leave out those
+    # that would survive clip-flagged, since each of those lists every tile.
+    batches = []
+    for start in range(0, len(vertices), per_batch):
+        words = []
+        data = []
+        screens = []
+        for x, y, z in PLANE_REFERENCES:
+            for screen in COMPACT_SCREENS if compact else REFERENCE_SCREENS:
+                data.append(spec.clip_vertex(x, y, z, 1.0, screen))
+                screens.append(screen)
+        for number, (x, y, z, w) in enumerate(vertices[start:start + per_batch]):
+            slot = len(data)
+            screen = probe_screen(spec, spec.tile_shift, compact)
+            data.append(spec.encode(x, y, z, w, screen[0], screen[1]))
+            screens.append(screen)
+            outcode = Vertex(data[-1]).outcode()
+            clip_left_out = compact and Vertex(data[-1]).clip()
+            kept = [not clip_left_out or (outcode >> plane) & 1 for plane in range(OUTCODE_BITS)]
+            if not clip_left_out or outcode:
+                words.append(make_index(slot, kind=TYPE_POINT))
+            for plane in range(OUTCODE_BITS):
+                first = 2 * plane
+                order = oriented(spec, [slot, first, first + 1], screens)
+                for row in range(3):
+                    if kept[plane]:
+                        words.append(make_index(*(order[3 - row:] + order[:3 - row])))
+            plane = number % OUTCODE_BITS
+            line = [slot, 2 * plane + number % 2]
+            if number % 4 >= 2:
+                line.reverse()
+            if kept[plane]:
+                words.append(make_index(*line, kind=TYPE_LINE))
+        batches.append((data, words))
+    return batches
+
+
+def edge_batches(spec, count):
+    # screen positions at tile edges and at and beyond the edge of the grid
+    size = 128 << spec.tile_shift
+    grid = 32 * size
+    values = [0, 1, size - 1, size, 2 * size + 1, grid - size, grid - 1, grid, grid + 1, SCREEN_MAX]
+    values = [value for value in values if value <= SCREEN_MAX]
+    batches = []
+    for _ in range(count):
+        data = []
+        words = []
+        while len(data) + 3 <= 60:
+            points = []
+            for _ in range(3):
+                points.append((spec.random.choice(values + [spec.random.randrange(SCREEN_MAX + 1)]),
+                               spec.random.choice(values + [spec.random.randrange(SCREEN_MAX + 1)])))
+            if area2(points) == 0:
+                continue
+            if spec.cull_back:
+                points = front(spec, points)
+            slot = len(data)
+            data += [spec.clip_vertex(0.1, -0.1, 0.5, 1.0, point) for point in points]
+            words.append(make_index(slot, slot + 1, slot + 2))
+            words.append(make_index(slot + spec.random.randrange(3), kind=TYPE_POINT))
+            words.append(make_index(slot + spec.random.randrange(3), slot + spec.random.randrange(3), kind=TYPE_LINE))
+        batches.append((data, words))
+    return batches
+
+
+def grid_edge_batches(spec, count):
+    # small primitives at and beyond the right and bottom edges of the grid, which stay on a few tiles
+    size = 128 << spec.tile_shift
+    grid = 32 * size
+    across = [grid - size, grid - 1, grid, grid + 1, grid + size, SCREEN_MAX]
+    across = [value for value in across if value <= SCREEN_MAX]
+    batches = []
+    for _ in range(count):
+        data = []
+        words = []
+        while len(data) + 3 <= 60:
+            points = []
+            band = spec.random.randrange(31) * size
+            corner = spec.random.randrange(4) == 0
+            for _ in range(3):
+                edge = spec.random.choice(across)
+                other = spec.random.choice(across) if corner else band + spec.random.randrange(2 * size)
+                points.append((edge, other) if len(data) % 2 == 0 else (other, edge))
+            if area2(points) == 0:
+                continue
+            if spec.cull_back:
+                points = front(spec, points)
+            slot = len(data)
+            data += [spec.clip_vertex(0.1, -0.1, 0.5, 1.0, point) for point in points]
+            words.append(make_index(slot, slot + 1, slot + 2))
+            words.append(make_index(slot + spec.random.randrange(3), kind=TYPE_POINT))
+            words.append(make_index(slot + spec.random.randrange(3), slot + spec.random.randrange(3), kind=TYPE_LINE))
+        batches.append((data, words))
+    return batches
+
+
+def clip_batches(spec):
+    # clip-flagged triangles keep zero area and either winding, and lines and points with w at or below 0
+    data = []
+    screens = []
+    for number in range(24):
+        w = [-1.0, -0.0, 0.0, -1e-30][number % 4]
+        x, y, z = [spec.random.uniform(-0.5, 0.5) for _ in range(3)]
+        screen = (spec.random.randrange(SCREEN_MAX + 1), spec.random.randrange(SCREEN_MAX + 1))
+        data.append(spec.clip_vertex(x * abs(w), y * abs(w), z * abs(w), w, screen))
+        screens.append(screen)
+    inside = len(data)
+    for _ in range(6):
+        screen = (spec.random.randrange(SCREEN_MAX + 1), spec.random.randrange(SCREEN_MAX + 1))
+        data.append(spec.clip_vertex(0.2, 0.3, 0.4, 1.0, screen))
+        screens.append(screen)
+    data.append(spec.clip_vertex(0.2, 0.3, 0.4, 1.0, screens[0]))
+    data.append(spec.clip_vertex(-0.2, 0.1, 0.6, 1.0, screens[0]))
+    words = []
+    for number in range(24):
+        partner = inside + number % 6
+        words.append(make_index(number, inside + 6, inside + 7))
+        words.append(make_index(partner, number, (partner - inside + 1) % 6 + inside))
+        words.append(make_index(partner, (partner - inside + 1) % 6 + inside, number))
+        words.append(make_index(number, partner, kind=TYPE_LINE))
+        words.append(make_index(number, kind=TYPE_POINT))
+    return [(data, words)]
+
+
+def history_batches(spec, count):
+    # strips and fans over scattered slots, with restarts and list words between their words
+    batches = []
+    for _ in range(count):
+        size = spec.random.randint(3, 64)
+        data = []
+        for _ in range(size):
+            screen = (spec.random.randrange(4096), spec.random.randrange(4096))
+            data.append(spec.clip_vertex(spec.random.uniform(-0.9, 0.9), spec.random.uniform(-0.9, 0.9),
+                                         spec.random.uniform(0.1, 0.9), 1.0, screen))
+        words = []
+        topology = spec.random.choice((TOPOLOGY_STRIP, TOPOLOGY_FAN))
+        kind = spec.random.choice((TYPE_TRIANGLE, TYPE_TRIANGLE, TYPE_LINE, TYPE_POINT, 3))
+        for _ in range(spec.random.randint(1, 90)):
+            chance = spec.random.random()
+            if chance < 0.1:
+                topology = spec.random.choice((TOPOLOGY_STRIP, TOPOLOGY_FAN))
+                kind = spec.random.choice((TYPE_TRIANGLE, TYPE_TRIANGLE, TYPE_LINE, TYPE_POINT, 3))
+                words.append(make_index(spec.random.randrange(size), topology=topology, kind=kind, restart=1))
+            elif chance < 0.2:
+                slots = [spec.random.randrange(size) for _ in range(3)]
+                words.append(make_index(*slots, topology=spec.random.choice((0, 3)),
+                                        kind=spec.random.choice((TYPE_POINT, TYPE_LINE, TYPE_TRIANGLE, 3)),
+                                        restart=spec.random.randrange(2)))
+            else:
+                words.append(make_index(spec.random.randrange(size), topology=topology, kind=kind))
+        batches.append((data, words))
+    return batches
+
+
+def null_batches(spec, count):
+    # batches whose last word completes no primitive, with up to 64 vertices, so that the words of the
+    # next batch often arrive before its vertices are written
+    batches = []
+    for _ in range(count):
+        size = spec.random.randint(24, 64)
+        data = []
+        for _ in range(size):
+            screen = (spec.random.randrange(4096), spec.random.randrange(4096))
+            data.append(spec.clip_vertex(spec.random.uniform(-0.9, 0.9), spec.random.uniform(-0.9, 0.9),
+                                         spec.random.uniform(0.1, 0.9), 1.0, screen))
+        words = [make_index(*[spec.random.randrange(size) for _ in range(3)]) for _ in range(spec.random.randint(0, 3))]
+        words.append(make_index(spec.random.randrange(size), topology=TOPOLOGY_STRIP, restart=spec.random.randrange(2)))
+        batches.append((data, words))
+    return batches
+
+
+def clipping_frame(generator, tile_shift, cull_back, front_ccw, vertices):
+    spec = FrameSpec(generator, 32 * (8 << tile_shift), 32 * (8 << tile_shift), tile_shift, cull_back, front_ccw)
+    batches = probe_batches(spec, vertices, 20)
+    batches += edge_batches(spec, 2)
+    batches += clip_batches(spec)
+    batches += history_batches(spec, 8)
+    batches += null_batches(spec, 24)
+    spec.random.shuffle(batches)
+
+    for vertices_of_batch, words in batches:
+        spec.batch(vertices_of_batch, words)
+    return spec
+
+
+def planes_frame(generator, tile_shift, cull_back, front_ccw, vertices):
+    spec = FrameSpec(generator, 32 * (8 << tile_shift), 32 * (8 << tile_shift), tile_shift, cull_back, front_ccw)
+    batches = probe_batches(spec, vertices, 20, compact=True)
+    batches += grid_edge_batches(spec, 2)
+    spec.random.shuffle(batches)
+    for vertices_of_batch, words in batches:
+        spec.batch(vertices_of_batch, words)
+    return spec
+
+
+def case_planes(generator):
+    # a clip vertex with no outcode bit would have no probe that is culled
+    vertices = []
+    for x, y, z, w in probe_vertices(generator):
+        vertex = Vertex(make_vertex(x, y, z, w, 0, 0, 0, 0))
+        if not vertex.clip() or vertex.outcode():
+            vertices.append((x, y, z, w))
+    generator.shuffle(vertices)
+    share = (len(vertices) + 3) // 4
+    settings = [(3, 1, 0), (2, 1, 1), (1, 0, 0), (0, 0, 1)]
+    return [planes_frame(generator, tile_shift, cull_back, front_ccw, vertices[share * number:share * (number + 1)])
+            for number, (tile_shift, cull_back, front_ccw) in enumerate(settings)]
+
+
+def case_clipping(generator):
+    vertices = probe_vertices(generator)
+    generator.shuffle(vertices)
+    share = (len(vertices) + 3) // 4
+    settings = [(0, 1, 1), (1, 1, 0), (2, 0, 1), (3, 0, 0)]
+    return [clipping_frame(generator, tile_shift, cull_back, front_ccw, vertices[share * number:share * (number + 1)])
+            for number, (tile_shift, cull_back, front_ccw) in enumerate(settings)]
+
+
 CASES_LIST = [
     ("workload", case_workload, 1),
     ("strip", case_strip, 2),
@@ -451,7 +752,12 @@ CASES_LIST = [
     ("mixed", case_mixed, 6),
     ("limits", case_limits, 7),
     ("errors", case_errors, 8),
+    ("clipping", case_clipping, 9),
+    ("planes", case_planes, 10),
 ]
+
+# a clip-flagged primitive lists all 1,024 tiles, so these cases hold the slice files alone
+SLICE_CASES = {"clipping"}
 
 REGION_STARTS = {"mixed": 0x80000000}
 
@@ -482,11 +788,15 @@ def build_frame(spec, case, frame_number):
 
     built.prims = []
     built.positions = []
+    built.sources = []
     for slice_number in range(4):
+        sources = []
         prims, positions = run_slice(built.vertex_writes[slice_number], built.index_words[slice_number],
-                                     spec.cull_back, spec.front_ccw, spec.tile_shift)
+                                     spec.cull_back, spec.front_ccw, spec.tile_shift, sources)
         built.prims.append(prims)
         built.positions.append(positions)
+        built.sources.append(sources)
+    built.prim_count = sum(Primitive(word).kind != TYPE_NULL for prims in built.prims for word in prims)
 
     bases = frame_bases(spec, case, frame_number)
     built.setup = [
@@ -502,6 +812,10 @@ def build_frame(spec, case, frame_number):
         (ADDRESS_PRIM_LIMIT, spec.prim_limit),
         (ADDRESS_BIN_LIMIT, spec.bin_limit),
     ]
+    built.batch_count = len(spec.batches)
+    built.top = None
+    if case in SLICE_CASES:
+        return built
     built.top = run_frame(built.prims, built.positions, built.setup)
 
     # streams stay inside their windows
@@ -522,8 +836,6 @@ def write_lines(path, values, digits):
 
 def write_frame(built, folder):
     folder.mkdir(parents=True)
-    top = built.top
-    memory = sorted(top.memory.items())
     for slice_number in range(4):
         write_lines(folder / ("vtx%d.hex" % slice_number),
                     [(last << 256) | data for data, last in built.vertex_writes[slice_number]], 65)
@@ -532,13 +844,20 @@ def write_frame(built, folder):
         write_lines(folder / ("pos%d.hex" % slice_number),
                     [(last << 64) | data for data, last in built.positions[slice_number]], 17)
     write_lines(folder / "setup.hex", [(address << 32) | data for address, data in built.setup], 10)
-    write_lines(folder / "memory.hex", [(address << 8) | byte for address, byte in memory], 10)
-    write_lines(folder / "dontcare.hex", [(first << 32) | last for first, last in top.dontcare], 16)
-    write_lines(folder / "counts.hex", top.counts(), 8)
     sizes = [len(writes) for writes in built.vertex_writes]
     sizes += [len(words) for words in built.index_words]
     sizes += [len(prims) for prims in built.prims]
-    sizes += [len(memory), len(built.setup), len(top.dontcare), top.prim_count]
+    top = built.top
+    if top is None:
+        for slice_number in range(4):
+            write_lines(folder / ("source%d.hex" % slice_number), built.sources[slice_number], 8)
+        sizes += [0, len(built.setup), 0, built.prim_count]
+    else:
+        memory = sorted(top.memory.items())
+        write_lines(folder / "memory.hex", [(address << 8) | byte for address, byte in memory], 10)
+        write_lines(folder / "dontcare.hex", [(first << 32) | last for first, last in top.dontcare], 16)
+        write_lines(folder / "counts.hex", top.counts(), 8)
+        sizes += [len(memory), len(built.setup), len(top.dontcare), top.prim_count]
     write_lines(folder / "sizes.hex", sizes, 8)
 
 
@@ -557,6 +876,9 @@ def check_expectations(case, frames):
 
 
 def figures(frames):
+    if frames[0].top is None:
+        return [len(frames), sum(built.batch_count for built in frames), sum(built.prim_count for built in frames),
+                "", "", ""]
     prims = sum(built.top.prim_count for built in frames)
     batches = sum(built.top.batch_count for built in frames)
     entries = sum(built.top.entries for built in frames)
@@ -601,14 +923,23 @@ mixed       points, lines, strips, fans, restarts, clipping, outcode culls, shor
             long-form bin entries over three frames with different tile sizes
 limits      BATCH_LIMIT, PRIM_LIMIT and BIN_LIMIT reached, one frame each
 errors      short frame for AXI error responses
+clipping    vertices just inside, on and just outside every clip plane with both signs of *w*, -0
+            and +0, each probed in every vertex position of points, lines and triangles, screen
+            positions at and beyond the edge of the grid for every tile size, clip-flagged
+            triangles of zero area and either winding, strips and fans over scattered slots with
+            restarts and list words between their words, batches that end in a null primitive,
+            four frames, slice files only
+planes      the probes of ``clipping`` on a few tiles, without those that would survive
+            clip-flagged, and small primitives at and beyond the grid edge, four frames with the
+            four tile sizes
 =========== ===================================================================================
 
 Figures
 -------
 
-The generator prints these figures from the model. Bits per primitive are the position, primitive
-record and bin entry bits written, divided by the primitives numbered, to compare with the 128 bits of
-one AXI beat.
+The generator prints these figures from the model. A case with slice files only has no figures of
+the top. Bits per primitive are the position, primitive record and bin entry bits written, divided by
+the primitives numbered, to compare with the 128 bits of one AXI beat.
 
 """
 
@@ -625,6 +956,16 @@ not all be accepted, so the testbench issues the flush once the frame's FULL fla
 
 The ``errors`` case holds the memory of an error-free run. Its testbench injects the error
 responses and expects STATUS.AXI_ERROR in addition to the status in ``counts.hex``.
+
+Slice cases
+-----------
+
+Every clip-flagged primitive lists all 1,024 tiles, so the many of ``clipping`` would make a large
+memory image. That case therefore has the slice files, ``setup.hex`` and ``sizes.hex`` alone, with no
+memory, count or don't-care files, and only the slice testbench runs it. Its ``sizes.hex`` gives 0
+memory and don't-care lines, and as the primitive count the primitives that are not null. For each
+slice it also has ``sourceS.hex``, which gives for every prim word the number of the index word that
+yields it, so that the testbench can measure the latency of every primitive.
 """
 
 

@@ -199,7 +199,8 @@ def split_batches(items, is_last):
     return batches
 
 
-def run_slice(vertex_writes, index_words, cull_back, front_ccw, tile_shift):
+def run_slice(vertex_writes, index_words, cull_back, front_ccw, tile_shift, sources=None):
+    # sources, when given, receives for each prim word the number of the index word that yields it
     vertex_batches = split_batches(vertex_writes, lambda write: write[1])
     index_batches = split_batches(index_words, index_end)
     if len(vertex_batches) != len(index_batches):
@@ -208,6 +209,7 @@ def run_slice(vertex_writes, index_words, cull_back, front_ccw, tile_shift):
     pos_words = [(field(data, 128, 64), last) for data, last in vertex_writes]
 
     prim_words = []
+    number = 0
     for writes, words in zip(vertex_batches, index_batches):
         if len(writes) > 64:
             raise ValueError("batch holds more than 64 vertices")
@@ -236,4 +238,7 @@ def run_slice(vertex_writes, index_words, cull_back, front_ccw, tile_shift):
                 prim_words.append(result)
             elif end:
                 prim_words.append(NULL_PRIMITIVE)
+            if sources is not None and len(sources) < len(prim_words):
+                sources.append(number)
+            number += 1
     return prim_words, pos_words

@@ -9,6 +9,7 @@ module alioth_pa_tb;
   localparam int MAX_DONTCARE = 4096;
   localparam int STALL_CYCLES = 50000;
   localparam int READY_GRACE = 8;
+  localparam int RESET_SHORTEST = 4;
   localparam int ACK_GRACE = 40;
   localparam int STRIDE_CYCLES = 1000;
 
@@ -39,25 +40,58 @@ module alioth_pa_tb;
   localparam logic [31:0] STATUS_CLEAR = 32'h7E;
 
   // clocks
-  real period_ns = 1.0;
+  localparam real REG_PERIOD_NS = 5.0;
+
+  function automatic real core_period();
+    real value;
+    value = 1.0;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  // every input changes a tenth of its clock's period after the active edge, and every output is
+  // sampled at the edge, so the registers behind clock multiplexers and gates see the same cycle
+  // in RTL and netlists
+  real period_ns = core_period();
+  real drive_delay = core_period() / 10.0;
+  real reg_drive_delay = REG_PERIOD_NS / 10.0;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic test_clk = 1'b0;
   logic [63:0] cycle = '0;
 
+  // a clock that is switched off stops low, and starts again in its own phase
+  bit core_clock_on = 1'b1;
+  bit reg_clock_on = 1'b1;
+  bit test_clock_on = 1'b1;
+
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (core_clock_on || clk) begin
+        clk = ~clk;
+      end
+    end
   end
 
   initial begin
     #1.37;
-    forever #2.5 reg_clk = ~reg_clk;
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      if (reg_clock_on || reg_clk) begin
+        reg_clk = ~reg_clk;
+      end
+    end
   end
 
   initial begin
     #0.61;
-    forever #1.25 test_clk = ~test_clk;
+    forever begin
+      #1.25;
+      if (test_clock_on || test_clk) begin
+        test_clk = ~test_clk;
+      end
+    end
   end
 
   always @(posedge clk) begin
@@ -68,6 +102,8 @@ module alioth_pa_tb;
   logic         por_n = 1'b0;
   logic         rst_n = 1'b0;
   logic         reg_rst_n = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
   logic         vtx_valid [4];
   logic         vtx_ready [4];
   logic [259:0] vtx_word [4];
@@ -149,8 +185,8 @@ module alioth_pa_tb;
     .csr_rdata   (csr_rdata),
     .scan_in     (4'h0),
     .scan_out    (scan_out),
-    .scan_en     (1'b0),
-    .scan_mode   (1'b0)
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode)
   );
 
   // vertex and index drivers
@@ -167,6 +203,7 @@ module alioth_pa_tb;
   for (genvar s = 0; s < 4; s++) begin : slice_port
     stream_source #(.WIDTH(260), .DEPTH(MAX_VERTICES)) vertex_source (
       .clk               (clk),
+      .drive_delay       (drive_delay),
       .cycle             (cycle),
       .enable            (source_enable),
       .gap_percent       (vertex_gap),
@@ -180,6 +217,7 @@ module alioth_pa_tb;
 
     stream_source #(.WIDTH(32), .DEPTH(MAX_INDICES)) index_source (
       .clk               (clk),
+      .drive_delay       (drive_delay),
       .cycle             (cycle),
       .enable            (source_enable),
       .gap_percent       (index_gap),
@@ -195,29 +233,44 @@ module alioth_pa_tb;
   // memory side
   logic axi_hold = 1'b0;
   logic zero_strobe_window = 1'b0;
+  logic memory_reset_n;
+  int   memory_reset_hold = 0;
+
+  // the memory fabric's reset starts with por_n and ends a few cycles after it, so that it covers
+  // the master's own reset, which por_n reaches through the synchronizer
+  always @(posedge clk) begin
+    if (!por_n) begin
+      memory_reset_hold <= READY_GRACE;
+    end else if (memory_reset_hold > 0) begin
+      memory_reset_hold <= memory_reset_hold - 1;
+    end
+  end
+
+  assign memory_reset_n = por_n && memory_reset_hold == 0;
 
   axi_write_slave axi_slave (
-    .clk        (clk),
-    .reset_n    (por_n),
-    .cycle      (cycle),
-    .hold_ready (axi_hold),
-    .awvalid    (axi_awvalid),
-    .awready    (axi_awready),
-    .awaddr     (axi_awaddr),
-    .awlen      (axi_awlen),
-    .wvalid     (axi_wvalid),
-    .wready     (axi_wready),
-    .wdata      (axi_wdata),
-    .wstrb      (axi_wstrb),
-    .wlast      (axi_wlast),
-    .bvalid     (axi_bvalid),
-    .bready     (axi_bready),
-    .bresp      (axi_bresp)
+    .clk         (clk),
+    .drive_delay (drive_delay),
+    .reset_n     (memory_reset_n),
+    .cycle       (cycle),
+    .hold_ready  (axi_hold),
+    .awvalid     (axi_awvalid),
+    .awready     (axi_awready),
+    .awaddr      (axi_awaddr),
+    .awlen       (axi_awlen),
+    .wvalid      (axi_wvalid),
+    .wready      (axi_wready),
+    .wdata       (axi_wdata),
+    .wstrb       (axi_wstrb),
+    .wlast       (axi_wlast),
+    .bvalid      (axi_bvalid),
+    .bready      (axi_bready),
+    .bresp       (axi_bresp)
   );
 
   axi_protocol_checker axi_checker (
     .clk                (clk),
-    .reset_n            (por_n),
+    .reset_n            (memory_reset_n),
     .cycle              (cycle),
     .zero_strobe_window (zero_strobe_window),
     .awvalid            (axi_awvalid),
@@ -235,14 +288,15 @@ module alioth_pa_tb;
   );
 
   register_host host (
-    .reg_clk   (reg_clk),
-    .reg_rst_n (reg_rst_n),
-    .csr_req   (csr_req),
-    .csr_write (csr_write),
-    .csr_addr  (csr_addr),
-    .csr_wdata (csr_wdata),
-    .csr_ack   (csr_ack),
-    .csr_rdata (csr_rdata)
+    .reg_clk     (reg_clk),
+    .drive_delay (reg_drive_delay),
+    .reg_rst_n   (reg_rst_n),
+    .csr_req     (csr_req),
+    .csr_write   (csr_write),
+    .csr_addr    (csr_addr),
+    .csr_wdata   (csr_wdata),
+    .csr_ack     (csr_ack),
+    .csr_rdata   (csr_rdata)
   );
 
   // bench state
@@ -476,7 +530,7 @@ module alioth_pa_tb;
     reg_rst_n = 1'b0;
     reset_shadow();
     repeat (8) @(posedge reg_clk);
-    reg_rst_n <= 1'b1;
+    reg_rst_n <= #(reg_drive_delay) 1'b1;
     if (access_during_reset) begin
       start_waiting_read(ADDRESS_ID);
     end
@@ -485,9 +539,9 @@ module alioth_pa_tb;
       fail("register read completed while por_n was low");
     end
     @(posedge clk);
-    por_n <= 1'b1;
-    rst_n <= 1'b1;
-    por_release_time = $realtime;
+    por_n <= #(drive_delay) 1'b1;
+    rst_n <= #(drive_delay) 1'b1;
+    por_release_time = $realtime + drive_delay;
     if (access_during_reset) begin
       while (!waiting_done) begin
         @(posedge clk);
@@ -519,7 +573,7 @@ module alioth_pa_tb;
   endfunction
 
   task automatic load_frame(input string directory);
-    source_enable = 1'b0;
+    source_enable <= #(drive_delay) 1'b0;
     @(posedge clk);
     if (!file_exists({directory, "/sizes.hex"})) begin
       fail($sformatf("cannot read %s/sizes.hex", directory));
@@ -602,7 +656,7 @@ module alioth_pa_tb;
     int previous;
     logic [31:0] status;
     stopped_full = 1'b0;
-    source_enable = 1'b1;
+    source_enable <= #(drive_delay) 1'b1;
     idle = 0;
     previous = words_accepted();
     while (!sources_done()) begin
@@ -623,7 +677,7 @@ module alioth_pa_tb;
         idle = 0;
       end
     end
-    source_enable = 1'b0;
+    source_enable <= #(drive_delay) 1'b0;
   endtask
 
   // after BIN_FULL the counts may run ahead of the case up to the records it leaves free
@@ -974,11 +1028,11 @@ module alioth_pa_tb;
 
   task automatic core_reset(input int cycles);
     @(posedge clk);
-    rst_n <= 1'b0;
+    rst_n <= #(drive_delay) 1'b0;
     wait_core_cycles(READY_GRACE);
-    source_enable = 1'b0;
+    source_enable <= #(drive_delay) 1'b0;
     wait_core_cycles(cycles);
-    rst_n <= 1'b1;
+    rst_n <= #(drive_delay) 1'b1;
   endtask
 
   function automatic int count_frames(input string case_name);
@@ -1026,7 +1080,7 @@ module alioth_pa_tb;
   task automatic core_reset_in_traffic(input bit access_during, input bit access_after);
     real rise_time;
     wait_for_traffic(30, 1'b1);
-    axi_hold = 1'b1;
+    axi_hold <= #(drive_delay) 1'b1;
     wait_core_cycles(4);
     $display("core reset with %0d bursts outstanding, AWVALID %0d, WVALID %0d, WSTRB 0x%04x",
              axi_checker.outstanding, axi_awvalid, axi_wvalid, axi_wstrb);
@@ -1034,22 +1088,22 @@ module alioth_pa_tb;
       fail("no burst in flight at the core reset");
     end
     @(posedge clk);
-    rst_n <= 1'b0;
+    rst_n <= #(drive_delay) 1'b0;
     wait_core_cycles(READY_GRACE);
-    zero_strobe_window = 1'b1;
-    source_enable = 1'b0;
+    zero_strobe_window <= #(drive_delay) 1'b1;
+    source_enable <= #(drive_delay) 1'b0;
     if (access_during) begin
       start_waiting_read(ADDRESS_ID);
     end
     wait_core_cycles(30);
-    axi_hold = 1'b0;
+    axi_hold <= #(drive_delay) 1'b0;
     wait_core_cycles(400);
     if (access_during && waiting_done) begin
       fail("register read completed during the core reset");
     end
     @(posedge clk);
-    rst_n <= 1'b1;
-    rise_time = $realtime;
+    rst_n <= #(drive_delay) 1'b1;
+    rise_time = $realtime + drive_delay;
 
     if (access_during) begin
       while (!waiting_done) begin
@@ -1079,7 +1133,7 @@ module alioth_pa_tb;
     end
     $display("drain: %0d beats presented with WSTRB zero, %0d new bursts", axi_checker.zero_strobe_beats,
              axi_checker.window_addresses);
-    zero_strobe_window = 1'b0;
+    zero_strobe_window <= #(drive_delay) 1'b0;
   endtask
 
   // power-on reset in mid-traffic, without a drain and with the memory fabric reset
@@ -1088,13 +1142,13 @@ module alioth_pa_tb;
     $display("power-on reset with %0d bursts outstanding, AWVALID %0d, WVALID %0d", axi_checker.outstanding,
              axi_awvalid, axi_wvalid);
     @(posedge clk);
-    por_n <= 1'b0;
-    rst_n <= 1'b0;
+    por_n <= #(drive_delay) 1'b0;
+    rst_n <= #(drive_delay) 1'b0;
     wait_core_cycles(READY_GRACE);
-    source_enable = 1'b0;
+    source_enable <= #(drive_delay) 1'b0;
     wait_core_cycles(60);
-    por_n <= 1'b1;
-    rst_n <= 1'b1;
+    por_n <= #(drive_delay) 1'b1;
+    rst_n <= #(drive_delay) 1'b1;
     expect_register(ADDRESS_STATUS, 32'h0);
     expect_register(ADDRESS_BATCH_COUNT, 32'h0);
     if (axi_awvalid || axi_wvalid) begin
@@ -1102,20 +1156,114 @@ module alioth_pa_tb;
     end
   endtask
 
+  // resets of the shortest allowed length in mid-traffic, with the output stalled so that the
+  // binner is full
+  task automatic short_reset_in_traffic(input bit power_on_reset);
+    string kind;
+    wait_for_traffic(30, 1'b1);
+    axi_hold <= #(drive_delay) 1'b1;
+    wait_core_cycles(40);
+    kind = power_on_reset ? "power-on reset" : "core reset";
+    $display("%0d-cycle %s with %0d bursts outstanding, AWVALID %0d, WVALID %0d", RESET_SHORTEST, kind,
+             axi_checker.outstanding, axi_awvalid, axi_wvalid);
+    @(posedge clk);
+    if (power_on_reset) begin
+      por_n <= #(drive_delay) 1'b0;
+    end
+    rst_n <= #(drive_delay) 1'b0;
+    wait_core_cycles(RESET_SHORTEST);
+    por_n <= #(drive_delay) 1'b1;
+    rst_n <= #(drive_delay) 1'b1;
+    source_enable <= #(drive_delay) 1'b0;
+    wait_core_cycles(READY_GRACE - RESET_SHORTEST);
+    if (power_on_reset && (axi_awvalid || axi_wvalid)) begin
+      fail("AXI valid after a short power-on reset");
+    end
+    zero_strobe_window <= #(drive_delay) !power_on_reset;
+    wait_core_cycles(30);
+    axi_hold <= #(drive_delay) 1'b0;
+    expect_register(ADDRESS_STATUS, 32'h0);
+    expect_register(ADDRESS_BATCH_COUNT, 32'h0);
+    expect_register(ADDRESS_BIN_COUNT, 32'h0);
+    if (!axi_checker.quiet() || !axi_slave.idle() || axi_awvalid || axi_wvalid) begin
+      fail($sformatf("AXI not drained after a short reset: %0d bursts outstanding", axi_checker.outstanding));
+    end
+    zero_strobe_window <= #(drive_delay) 1'b0;
+  endtask
+
+  // stops the three clocks low, at their own edges
+  task automatic stop_clocks();
+    @(posedge clk);
+    core_clock_on = 1'b0;
+    @(posedge reg_clk);
+    reg_clock_on = 1'b0;
+    @(posedge test_clk);
+    test_clock_on = 1'b0;
+    wait (!clk && !reg_clk && !test_clk);
+    #(REG_PERIOD_NS);
+  endtask
+
+  // in capture mode the resets come straight from the ports and act on the shift clocks, the top's
+  // registers and the bridge on phase 0 and slice i on phase i
+  task automatic capture_reset_in_traffic();
+    wait_for_traffic(30, 1'b1);
+    axi_hold <= #(drive_delay) 1'b1;
+    wait_core_cycles(4);
+    $display("capture-mode reset with AWVALID %0d, WVALID %0d", axi_awvalid, axi_wvalid);
+    if (!axi_awvalid && !axi_wvalid) begin
+      fail("no AXI valid before the capture-mode reset");
+    end
+    source_enable <= #(drive_delay) 1'b0;
+    stop_clocks();
+
+    // scan mode is switched only while test_clk is stopped
+    scan_mode = 1'b1;
+    por_n = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(REG_PERIOD_NS);
+    test_clock_on = 1'b1;
+    repeat (32) @(posedge test_clk);
+    test_clock_on = 1'b0;
+    wait (!test_clk);
+    #(REG_PERIOD_NS);
+    if (axi_awvalid || axi_wvalid) begin
+      fail("AXI valid after a reset in capture mode");
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (vtx_ready[s] || idx_ready[s]) begin
+        fail($sformatf("slice %0d port ready after a reset in capture mode", s));
+      end
+    end
+    if (csr_ack) begin
+      fail("register acknowledge after a reset in capture mode");
+    end
+
+    // back to func mode through a power-on reset
+    scan_mode = 1'b0;
+    axi_hold = 1'b0;
+    #(REG_PERIOD_NS);
+    core_clock_on = 1'b1;
+    reg_clock_on = 1'b1;
+    test_clock_on = 1'b1;
+    power_on(1'b0);
+  endtask
+
   task automatic test_core_reset();
     string directory;
     power_on(1'b1);
     directory = "tests/cases/workload/f0";
-    for (int attempt = 0; attempt < 3; attempt++) begin
+    for (int attempt = 0; attempt < 6; attempt++) begin
       load_frame(directory);
       restore_registers();
       prepare_frame();
-      source_enable = 1'b1;
-      if (attempt < 2) begin
-        core_reset_in_traffic(attempt == 0, attempt == 1);
-      end else begin
-        power_on_reset_in_traffic();
-      end
+      source_enable <= #(drive_delay) 1'b1;
+      case (attempt)
+        0, 1: core_reset_in_traffic(attempt == 0, attempt == 1);
+        2: power_on_reset_in_traffic();
+        3, 4: short_reset_in_traffic(attempt == 4);
+        default: capture_reset_in_traffic();
+      endcase
       check_image(1'b0);
     end
     restore_registers();
@@ -1162,7 +1310,7 @@ module alioth_pa_tb;
     // register domain alone
     load_frame(directory);
     prepare_frame();
-    source_enable = 1'b1;
+    source_enable <= #(drive_delay) 1'b1;
     wait_for_traffic(25, 1'b0);
     interrupted_done = 1'b0;
     fork
@@ -1176,12 +1324,12 @@ module alioth_pa_tb;
     if (!csr_req || csr_ack) begin
       fail("no register access in flight at the register reset");
     end
-    reg_rst_n <= 1'b0;
+    reg_rst_n <= #(reg_drive_delay) 1'b0;
     repeat (12) @(posedge reg_clk);
     if (interrupted_done) begin
       fail("the access cut by the register reset was acknowledged");
     end
-    reg_rst_n <= 1'b1;
+    reg_rst_n <= #(reg_drive_delay) 1'b1;
     expect_register(ADDRESS_ID, IDENTITY);
     $display("register read in the first register cycle after the register reset completed");
     expect_register(ADDRESS_TILE_BASE, shadow[ADDRESS_TILE_BASE[5:2]]);
@@ -1192,7 +1340,7 @@ module alioth_pa_tb;
     // status polling across a core reset
     load_frame(directory);
     prepare_frame();
-    source_enable = 1'b1;
+    source_enable <= #(drive_delay) 1'b1;
     polls_before = 0;
     polls_after = 0;
     polls_across = 0;
@@ -1207,13 +1355,13 @@ module alioth_pa_tb;
       @(posedge clk);
     end
     @(posedge clk);
-    rst_n <= 1'b0;
-    fall_time = $realtime;
+    rst_n <= #(drive_delay) 1'b0;
+    fall_time = $realtime + drive_delay;
     wait_core_cycles(READY_GRACE);
-    source_enable = 1'b0;
+    source_enable <= #(drive_delay) 1'b0;
     wait_core_cycles(300);
-    rst_n <= 1'b1;
-    release_time = $realtime;
+    rst_n <= #(drive_delay) 1'b1;
+    release_time = $realtime + drive_delay;
     wait_core_cycles(300);
     polling = 1'b0;
     while (host.busy) begin
@@ -1243,6 +1391,10 @@ module alioth_pa_tb;
       "workload", "strip", "multitile", "fresh", "culled": begin
         power_on(1'b0);
         run_case(test_name, 1'b1, 1'b0, 1'b0);
+      end
+      "planes": begin
+        power_on(1'b0);
+        run_case("planes", 1'b0, 1'b0, 1'b0);
       end
       "mixed": begin
         vertex_gap = 25;

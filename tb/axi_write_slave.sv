@@ -2,6 +2,7 @@
 
 module axi_write_slave (
   input  logic         clk,
+  input  real          drive_delay,
   input  logic         reset_n,
   input  logic [63:0]  cycle,
   input  logic         hold_ready,
@@ -114,6 +115,7 @@ module axi_write_slave (
     end
   endfunction
 
+  // the master's outputs are sampled at the edge, the slave's change drive_delay after it
   always @(posedge clk) begin
     response_t response;
     int latency;
@@ -122,9 +124,9 @@ module axi_write_slave (
       beats.delete();
       responses.delete();
       beat_in_burst = 0;
-      awready <= 1'b0;
-      wready <= 1'b0;
-      bvalid <= 1'b0;
+      awready <= #(drive_delay) 1'b0;
+      wready <= #(drive_delay) 1'b0;
+      bvalid <= #(drive_delay) 1'b0;
     end else begin
       if (awvalid && awready) begin
         bursts.push_back('{awaddr, awlen, cycle});
@@ -162,17 +164,17 @@ module axi_write_slave (
       // responses in order
       if (!bvalid || bready) begin
         if (responses.size() > 0 && responses[0].due_cycle <= cycle) begin
-          bvalid <= 1'b1;
-          bresp <= responses[0].response;
+          bvalid <= #(drive_delay) 1'b1;
+          bresp <= #(drive_delay) responses[0].response;
           void'(responses.pop_front());
         end else begin
-          bvalid <= 1'b0;
-          bresp <= 2'b00;
+          bvalid <= #(drive_delay) 1'b0;
+          bresp <= #(drive_delay) 2'b00;
         end
       end
 
-      awready <= !hold_ready && ($urandom_range(99) < aw_ready_percent);
-      wready <= !hold_ready && ($urandom_range(99) < w_ready_percent);
+      awready <= #(drive_delay) !hold_ready && ($urandom_range(99) < aw_ready_percent);
+      wready <= #(drive_delay) !hold_ready && ($urandom_range(99) < w_ready_percent);
     end
   end
 

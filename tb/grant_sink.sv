@@ -6,6 +6,7 @@ module grant_sink #(
   parameter string NAME = "prim"
 ) (
   input  logic             clk,
+  input  real              drive_delay,
   input  logic [63:0]      cycle,
   input  logic             checking,
   input  int               ready_mode,
@@ -63,6 +64,7 @@ module grant_sink #(
     received = 0;
   endtask
 
+  // valid and data are sampled at the edge, ready changes drive_delay after it
   always @(posedge clk) begin
     logic next_ready;
     if (checking) begin
@@ -105,7 +107,7 @@ module grant_sink #(
         next_ready = 1'b1;
       end
     endcase
-    ready <= next_ready;
+    ready <= #(drive_delay) next_ready;
   end
 
 endmodule

@@ -13,12 +13,21 @@ module pa_slice_tb;
   localparam int READY_WAITS = 2;
 
   // clock
-  real period_ns = 1.0;
+  function automatic real clock_period();
+    real value;
+    value = 1.0;
+    void'($value$plusargs("period_ns=%f", value));
+    return value;
+  endfunction
+
+  // every input changes a tenth of a period after the edge and every output is sampled at the
+  // edge, so the registers behind the clock gates see the same cycle in RTL and netlists
+  real period_ns = clock_period();
+  real drive_delay = clock_period() / 10.0;
   logic clk = 1'b0;
   logic [63:0] cycle = '0;
 
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -87,6 +96,7 @@ module pa_slice_tb;
 
   stream_source #(.WIDTH(260), .DEPTH(MAX_VERTICES)) vertex_source (
     .clk               (clk),
+    .drive_delay       (drive_delay),
     .cycle             (cycle),
     .enable            (source_enable),
     .gap_percent       (vertex_gap),
@@ -100,6 +110,7 @@ module pa_slice_tb;
 
   stream_source #(.WIDTH(32), .DEPTH(MAX_INDICES)) index_source (
     .clk               (clk),
+    .drive_delay       (drive_delay),
     .cycle             (cycle),
     .enable            (source_enable),
     .gap_percent       (index_gap),
@@ -127,6 +138,7 @@ module pa_slice_tb;
 
   grant_sink #(.WIDTH(160), .DEPTH(MAX_INDICES), .NAME("prim")) prim_sink (
     .clk           (clk),
+    .drive_delay   (drive_delay),
     .cycle         (cycle),
     .checking      (checking),
     .ready_mode    (prim_mode),
@@ -140,6 +152,7 @@ module pa_slice_tb;
 
   grant_sink #(.WIDTH(68), .DEPTH(MAX_VERTICES), .NAME("pos")) pos_sink (
     .clk           (clk),
+    .drive_delay   (drive_delay),
     .cycle         (cycle),
     .checking      (checking),
     .ready_mode    (pos_mode),
@@ -189,8 +202,13 @@ module pa_slice_tb;
     $finish;
   endtask
 
-  // latency from index acceptance to the primitive on the port
+  // latency from index acceptance, or from the batch's last vertex write for a word that came early, to
+  // the primitive on the port. A case's source files name the index word behind each prim word.
   bit          measuring = 1'b0;
+  bit          have_sources = 1'b0;
+  logic [31:0] prim_sources [MAX_INDICES];
+  int          word_batch [MAX_INDICES];
+  int          batch_last_vertex [MAX_VERTICES];
   int          prims_seen = 0;
   int          latency_max = 0;
   int          latency_min = 1000;
@@ -200,13 +218,20 @@ module pa_slice_tb;
 
   always @(posedge clk) begin
     logic [63:0] accepted_at;
+    logic [63:0] loaded_at;
+    int word;
     int latency;
     if (!prim_ready) begin
       ready_low_cycle = cycle;
     end
     if (measuring && prim_valid) begin
-      if (prims_seen < indices_total) begin
-        accepted_at = index_source.accept_cycle[prims_seen];
+      word = have_sources ? int'(prim_sources[prims_seen]) : prims_seen;
+      if (prims_seen < prims_total && word < indices_accepted) begin
+        accepted_at = index_source.accept_cycle[word];
+        loaded_at = vertex_source.accept_cycle[batch_last_vertex[word_batch[word]]];
+        if (loaded_at > accepted_at) begin
+          accepted_at = loaded_at;
+        end
         if (ready_low_cycle < accepted_at) begin
           latency = int'(cycle - accepted_at);
           latency_count++;
@@ -223,11 +248,16 @@ module pa_slice_tb;
     end
   end
 
-  // idle flag against what the slice still holds
+  // idle flag against what the slice still holds. An index word is held at least until its cache read
+  // two cycles after acceptance, and the flag follows a cycle later.
   always @(posedge clk) begin
     if (checking && vertices_accepted > positions_received + (pos_valid ? 1 : 0)
         && cycle >= vertex_last_accept + 4 && status_idle) begin
       fail("status_idle high while a position record is still held");
+    end
+    if (checking && indices_accepted > 0 && cycle >= index_last_accept + 2 && cycle <= index_last_accept + 4
+        && status_idle) begin
+      fail($sformatf("status_idle high %0d cycles after an index word was accepted", cycle - index_last_accept));
     end
   end
 
@@ -256,6 +286,7 @@ module pa_slice_tb;
   end
 
   task automatic run_frame(input string directory);
+    int batch;
     // case files
     if (!file_exists({directory, "/sizes.hex"})) begin
       fail($sformatf("cannot read %s/sizes.hex", directory));
@@ -271,11 +302,11 @@ module pa_slice_tb;
     end
     for (int line = 0; line < int'(frame_sizes[13]); line++) begin
       if (setup_lines[line][39:32] == 8'h0C) begin
-        cfg_cull_back = setup_lines[line][0];
-        cfg_front_ccw = setup_lines[line][1];
+        cfg_cull_back <= #(drive_delay) setup_lines[line][0];
+        cfg_front_ccw <= #(drive_delay) setup_lines[line][1];
       end
       if (setup_lines[line][39:32] == 8'h10) begin
-        cfg_tile_shift = setup_lines[line][1:0];
+        cfg_tile_shift <= #(drive_delay) setup_lines[line][1:0];
       end
     end
     vertex_source.load($sformatf("%s/vtx%0d.hex", directory, slice), frame_sizes[slice]);
@@ -283,21 +314,39 @@ module pa_slice_tb;
     prim_sink.load($sformatf("%s/prim%0d.hex", directory, slice), frame_sizes[8 + slice]);
     pos_sink.load($sformatf("%s/pos%0d.hex", directory, slice), frame_sizes[slice]);
     prims_seen = 0;
+    have_sources = file_exists($sformatf("%s/source%0d.hex", directory, slice));
+    if (have_sources && frame_sizes[8 + slice] > 0) begin
+      $readmemh($sformatf("%s/source%0d.hex", directory, slice), prim_sources, 0, frame_sizes[8 + slice] - 1);
+    end
+    batch = 0;
+    for (int vertex = 0; vertex < vertices_total; vertex++) begin
+      if (vertex_source.words[vertex][256]) begin
+        batch_last_vertex[batch] = vertex;
+        batch++;
+      end
+    end
+    batch = 0;
+    for (int word = 0; word < indices_total; word++) begin
+      word_batch[word] = batch;
+      if (index_source.words[word][23]) begin
+        batch++;
+      end
+    end
     $display("frame %s: slice %0d, %0d vertices, %0d index words, %0d primitives, cull %0d%0d, tile shift %0d",
              directory, slice, frame_sizes[slice], frame_sizes[4 + slice], frame_sizes[8 + slice],
              cfg_front_ccw, cfg_cull_back, cfg_tile_shift);
-    if (test_name == "latency" && frame_sizes[8 + slice] != frame_sizes[4 + slice]) begin
-      fail("the latency run needs one primitive per index word (a list without culling)");
+    if (measuring && !have_sources && frame_sizes[8 + slice] != frame_sizes[4 + slice]) begin
+      fail("a latency measurement without source files needs one primitive per index word");
     end
 
     // traffic
     repeat (4) @(posedge clk);
-    source_enable = 1'b1;
+    source_enable <= #(drive_delay) 1'b1;
     while (vertices_accepted < vertices_total || indices_accepted < indices_total
            || prims_received < prims_total || positions_received < positions_total) begin
       @(posedge clk);
     end
-    source_enable = 1'b0;
+    source_enable <= #(drive_delay) 1'b0;
 
     // nothing more comes out and the slice reports idle
     repeat (40) @(posedge clk);
@@ -337,6 +386,14 @@ module pa_slice_tb;
       "topologies": begin
         case_name = "mixed";
       end
+      "clipping": begin
+        case_name = "clipping";
+        index_gap = 10;
+        prim_mode = READY_WAITS;
+        pos_mode = READY_RANDOM;
+        pos_percent = 85;
+        measuring = 1'b1;
+      end
       "backpressure": begin
         case_name = "mixed";
         vertex_gap = 30;
@@ -359,9 +416,9 @@ module pa_slice_tb;
     // reset
     rst_n = 1'b0;
     repeat (10) @(posedge clk);
-    rst_n <= 1'b1;
+    rst_n <= #(drive_delay) 1'b1;
     repeat (4) @(posedge clk);
-    checking = 1'b1;
+    checking <= #(drive_delay) 1'b1;
 
     for (slice = first_slice; slice <= last_slice; slice++) begin
       frames = 0;
@@ -374,8 +431,8 @@ module pa_slice_tb;
       end
     end
 
-    if (test_name == "latency") begin
-      $display("FIGURE latency_max_cycles %0d", latency_max);
+    if (measuring) begin
+      $display("FIGURE %slatency_max_cycles %0d", test_name == "latency" ? "" : {test_name, "_"}, latency_max);
       $display("latency measured over %0d of %0d primitives, shortest %0d cycles", latency_count, latency_total,
                latency_min);
       if (latency_count == 0) begin

@@ -4,6 +4,7 @@ module register_host #(
   parameter int TIMEOUT_CYCLES = 4000
 ) (
   input  logic        reg_clk,
+  input  real         drive_delay,
   input  logic        reg_rst_n,
   output logic        csr_req,
   output logic        csr_write,
@@ -36,7 +37,8 @@ module register_host #(
     end
   endfunction
 
-  // four-phase access, completed stays 0 when a register reset cuts it short
+  // four-phase access, completed stays 0 when a register reset cuts it short. The
+  // acknowledge is sampled at the edge and the request changes drive_delay after it.
   task automatic access(input bit write, input logic [7:0] address, input logic [31:0] write_data,
                         output logic [31:0] read_data, output bit completed);
     int waited;
@@ -53,10 +55,10 @@ module register_host #(
       @(posedge reg_clk);
       waited++;
     end
-    csr_req <= 1'b1;
-    csr_write <= write;
-    csr_addr <= address;
-    csr_wdata <= write_data;
+    csr_req <= #(drive_delay) 1'b1;
+    csr_write <= #(drive_delay) write;
+    csr_addr <= #(drive_delay) address;
+    csr_wdata <= #(drive_delay) write_data;
 
     waited = 0;
     do begin
@@ -64,18 +66,18 @@ module register_host #(
       waited++;
     end while (!csr_ack && reg_rst_n && waited < TIMEOUT_CYCLES);
     if (!reg_rst_n) begin
-      csr_req <= 1'b0;
+      csr_req <= #(drive_delay) 1'b0;
       busy = 1'b0;
       return;
     end
     if (!csr_ack) begin
       fail($sformatf("no acknowledge for %s of 0x%02x", write ? "write" : "read", address));
-      csr_req <= 1'b0;
+      csr_req <= #(drive_delay) 1'b0;
       busy = 1'b0;
       return;
     end
     read_data = csr_rdata;
-    csr_req <= 1'b0;
+    csr_req <= #(drive_delay) 1'b0;
 
     waited = 0;
     do begin

@@ -5,6 +5,7 @@ module stream_source #(
   parameter int DEPTH = 16384
 ) (
   input  logic             clk,
+  input  real              drive_delay,
   input  logic [63:0]      cycle,
   input  logic             enable,
   input  int               gap_percent,
@@ -50,7 +51,8 @@ module stream_source #(
     accepted = 0;
   endtask
 
-  // the word in flight is dropped only when the bench abandons the stream
+  // ready is sampled at the edge and the outputs change drive_delay after it. The word in
+  // flight is dropped only when the bench abandons the stream.
   always @(posedge clk) begin
     bit transfer;
     transfer = valid && ready;
@@ -61,14 +63,14 @@ module stream_source #(
     end
 
     if (!enable || accepted >= total) begin
-      valid <= 1'b0;
+      valid <= #(drive_delay) 1'b0;
     end else if (valid && !transfer) begin
-      valid <= 1'b1;
+      valid <= #(drive_delay) 1'b1;
     end else if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
-      valid <= 1'b0;
+      valid <= #(drive_delay) 1'b0;
     end else begin
-      valid <= 1'b1;
-      data <= words[accepted];
+      valid <= #(drive_delay) 1'b1;
+      data <= #(drive_delay) words[accepted];
     end
   end
 
