@@ -16,8 +16,8 @@ LAYOUT_STEPS := floorplan scan_swap pdn global_place scan_stitch detail_place cl
 MACROS_pa_slice := fakeram7_64x256
 MACROS_alioth_pa := fakeram_256x64 fakeram_256x128
 BLOCKS_alioth_pa := pa_slice
-BLOCK_LEFS_alioth_pa := $(BUILD)/pa_slice/views/pa_slice.lef
-BLOCK_LIBS_alioth_pa := $(BUILD)/pa_slice/views/pa_slice_slow.lib
+BLOCK_LEFS_alioth_pa := $(BUILD)/pa_slice/views/routed/pa_slice.lef
+BLOCK_LIBS_alioth_pa := $(BUILD)/pa_slice/views/routed/pa_slice_slow.lib
 
 design_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(1).json)
 design_clocks = $(shell python3 -c 'import json, sys; print(*[c["port"] for c in json.load(open(sys.argv[1]))["clocks"]])' designs/$(1).json)
@@ -64,7 +64,7 @@ export LEVEL RESULTS_DIR NETLIST SDC MACROS BLOCK_LEFS BLOCK_LIBS PLATFORM_DIR T
 LAYOUT_INPUTS := flow/kit.tcl flow/$(LEVEL).mk tools/tools.mk $(wildcard constraints/$(LEVEL).*.sdc) \
   $(BLOCK_LEFS) $(BLOCK_LIBS)
 
-.PHONY: $(LAYOUT_STEPS) netlist targets abstract report picture bumps gds views routed_picture
+.PHONY: $(LAYOUT_STEPS) netlist targets abstract report picture bumps gds views routed_picture power_estimate
 
 # floorplan: outline, macros and pins planned from the netlist
 PLAN_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
@@ -101,12 +101,15 @@ $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb ;
 
 # GDS: the routed DEF with the kit's cell layouts; the SRAMs have none in the kit and stay black boxes
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+BLOCK_GDS := $(foreach block,$(BLOCKS_$(LEVEL)),$(BUILD)/$(block)/final.gds)
+BLOCK_MACROS := $(foreach block,$(BLOCKS_$(LEVEL)),$(MACROS_$(block)))
 $(RESULTS_DIR)/gds.key: $(RESULTS_DIR)/final.def flow/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) \
-  $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLAN_LEFS)
+  $(BLOCK_GDS) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLAN_LEFS)
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/gds.key
 	python3 flow/merge_gds.py --def $(RESULTS_DIR)/final.def --top $(LEVEL) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLAN_LEFS) $(BLOCK_LEFS) --gds $(CELL_GDS) \
-	  --black-boxes $(MACROS) --output $@ 2>&1 | tee $(RESULTS_DIR)/gds.log
+	  $(if $(BLOCK_GDS),--block-gds $(BLOCK_GDS)) --black-boxes $(MACROS) $(BLOCK_MACROS) --output $@ 2>&1 \
+	  | tee $(RESULTS_DIR)/gds.log
 gds: $(RESULTS_DIR)/final.gds
 
 # views of the routed level for the one above: the abstract, and a timing view per corner from a session
@@ -160,6 +163,17 @@ bumps: $(RESULTS_DIR)/2_2_power.odb flow/bump_map.py
 	  --output flow/$(LEVEL).bumps.toml
 endif
 
+# power and static IR drop estimate of a level: cells at one toggle rate, SRAMs at their estimated figures and
+# hardened blocks at their own estimate, fed at the bumps where the level has a bump map, else at its pins
+POWER_SPEF := $(if $(filter final,$(POWER_STAGE)),$(RESULTS_DIR)/final.spef)
+BLOCK_POWER := $(foreach block,$(BLOCKS_$(LEVEL)),$(BUILD)/$(block)/reports/power_estimate.txt)
+export POWER_SPEF BLOCK_POWER
+$(RESULTS_DIR)/power.key: $(RESULTS_DIR)/$(POWER_STAGE).odb $(POWER_SPEF) flow/power_estimate.tcl flow/corners.tcl \
+  $(BUMP_MAP) $(BLOCK_POWER) $(LAYOUT_INPUTS)
+$(RESULTS_DIR)/reports/power_estimate.txt: $(RESULTS_DIR)/power.key
+	CORNERS=typical $(call layout_stage,flow/power_estimate.tcl,$(RESULTS_DIR)/power_estimate.log)
+power_estimate: $(RESULTS_DIR)/reports/power_estimate.txt
+
 # floorplan and scan targets of the placed level
 targets: $(RESULTS_DIR)/3_3_detail_place.odb flow/check_floorplan.py
 	python3 flow/check_floorplan.py $(LEVEL) --floorplan $(RESULTS_DIR)/1_floorplan.def \
@@ -168,18 +182,20 @@ targets: $(RESULTS_DIR)/3_3_detail_place.odb flow/check_floorplan.py
 endif
 
 # a level's layout target, such as pa_slice-global_place, runs in a make of its own
-LEVEL_TARGETS := $(LAYOUT_STEPS) netlist targets abstract report picture bumps gds views routed_picture
+LEVEL_TARGETS := $(LAYOUT_STEPS) netlist targets abstract report picture bumps gds views routed_picture power_estimate
 $(foreach level,$(LEVELS),$(foreach target,$(LEVEL_TARGETS),\
   $(eval .PHONY: $(level)-$(target))\
   $(eval $(level)-$(target): $(BUILD)/$(level)/synth.v ; +$$(MAKE) --no-print-directory LEVEL=$(level) $(target))))
 
-# the top places the slice through its views
-$(addprefix alioth_pa-,$(LEVEL_TARGETS)): pa_slice-abstract
+# the top places the slice through the views of its routed layout, and counts its power estimate
+$(addprefix alioth_pa-,$(LEVEL_TARGETS)): pa_slice-views
+alioth_pa-power_estimate: pa_slice-power_estimate
+alioth_pa-gds: pa_slice-gds
 
-# sign-off of the sources: locked limits, design description and bench
+# sign-off of the sources: locked limits, design description, bench, coverage and mutants
 .PHONY: $(addprefix signoff-design-,$(LEVELS))
 $(addprefix signoff-design-,$(LEVELS)): signoff-design-%:
-	signoff run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/$*/signoff/design
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/$*/signoff/design
 
 # constraints before routing: on the placed slice, and on the top's netlist, which CI does not place
 EARLY_pa_slice := $(BUILD)/pa_slice/3_3_detail_place.def
@@ -211,8 +227,8 @@ $(foreach level,$(LEVELS),$(foreach target,$(CHECK_TARGETS),\
   $(eval $(level)-$(target): ; +$$(MAKE) --no-print-directory LEVEL=$(level) $(target))))
 
 # the top's checks take the slice's netlist, chain order and views
-alioth_pa-scan: pa_slice-netlist pa_slice-abstract
-alioth_pa-chains alioth_pa-clocks alioth_pa-vt: pa_slice-abstract
+alioth_pa-scan: pa_slice-netlist pa_slice-views
+alioth_pa-chains alioth_pa-clocks alioth_pa-vt: pa_slice-views
 
 # the kit's cell models in every threshold flavour, a run-time copy outside the repository
 $(CELL_MODELS): tests/scan/cell_models.py

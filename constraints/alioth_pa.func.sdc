@@ -68,8 +68,14 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks reg_clk_bridge] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks reg_clk_bridge]
 
-# the scan ports carry nothing in this mode, but the kit's scan flops time SI whatever SE holds and the
-# chains end in slice 3, far from the west edge, so both ends are cut here
-set_false_path -from [get_ports {scan_in[*]}]
+# the scan ports carry nothing in this mode. The scan inputs reach only the SI pins of the top's first
+# chain flops, which sign-off leaves untimed with scan_en at 0 but the layout's timer times, so they get
+# 500 ps rather than their 4 ns shift budget, which the layout would try to repair
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+
+# the chains end in slice 3, far from the west edge, and the kit's scan flops drive QN whatever SE holds,
+# so the scan outputs are cut here
 set_output_delay {*}[at_mean_arrival clk_slice3] 0 [get_ports {scan_out[*]}]
 set_false_path -to [get_ports {scan_out[*]}]

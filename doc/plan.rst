@@ -610,6 +610,41 @@ placed so that VDD bumps sit over the macro columns, where the current is
 drawn.
 
 
+Measured outlines
+-----------------
+
+The outlines below are those of the first layouts built by the flow. The
+slice comes from *Slice route, third run* and the top from *Top placement on
+the routed slice*. The slice's cells fill the channel at its 18 um minimum,
+below which its rows would get no taps, so it starts under 52%. The SRAM rows of
+each column stand 1.104 um apart, which the router needs to reach the lowest
+pin of the upper SRAM, and each SRAM origin lies on the 0.048 um pitch of the
+M4 tracks. The top's utilization counts the strip's rows alone, after
+synthesis and before scan, and rises to 75% of the rows, regions included,
+once scan and timing repair have added their cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Measured
+   * - slice outline
+     - 85.05 x 143.37 um
+   * - slice channel between the macro columns
+     - 18.55 um
+   * - gap between SRAM rows in a slice
+     - 1.104 um
+   * - slice utilization at the floorplan
+     - 48.1%
+   * - die
+     - 381.83 x 194.13 um
+   * - channel between slices
+     - 10.42 um
+   * - strip height
+     - 47.52 um
+   * - top utilization at the floorplan
+     - 51.8%
+
 Budgets
 =======
 

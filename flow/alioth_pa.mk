@@ -42,3 +42,30 @@ export BUMP_PAD = 16
 # placement
 export PLACE_DENSITY = 0.62
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL*
+export PLACE_SETUP_MARGIN = 10
+
+# clock tree
+export CLOCK_PORT = clk
+export CLOCK_MUX_CELLS = u_slice_clock_mux*.u_mux u_core_clock_mux.u_mux
+export MACRO_CLOCK_PIN = clk
+export CLOCK_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 50
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export MACRO_CLOCK_REACH = 25
+export MACRO_CLOCK_LEAD = 60
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
+
+# routing
+export MIN_CLOCK_ROUTING_LAYER = M4
+export ROUTING_ADJUSTMENT = 0.1
+
+# fill
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# power estimate; the SRAM figures are the estimated ones for IR analysis, in mW at 1 GHz
+export POWER_STAGE = 3_3_detail_place
+export POWER_TOGGLE_RATE = 0.2
+export POWER_MACRO_MW = fakeram_256x64 1.5 fakeram_256x128 2.5
+export BUMP_MAP = flow/alioth_pa.bumps.toml

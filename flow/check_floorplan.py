@@ -164,13 +164,38 @@ def overlap(a, b):
 
 
 class Report:
-    def __init__(self):
+    """A miss listed in the pending file under floorplan/LEVEL/check_name stays open and does not fail the run."""
+
+    def __init__(self, level, pending_path):
         self.failed = 0
+        self.level = level
+        self.pending = {}
+        self.seen = set()
+        with open(pending_path) as pending:
+            for line in pending:
+                words = line.split(maxsplit=1)
+                if words and ":" not in words[0] and words[0].startswith(f"floorplan/{level}/"):
+                    self.pending[words[0]] = words[1].strip() if len(words) > 1 else ""
 
     def check(self, name, passed, detail):
-        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
-        if not passed:
+        key = f"floorplan/{self.level}/{name.replace(' ', '_')}"
+        self.seen.add(key)
+        if key in self.pending and passed:
+            print(f"FAIL {name}: {detail}; it passes, so its row {key} must leave the pending file")
             self.failed += 1
+        elif key in self.pending:
+            print(f"OPEN {name}: {detail}; listed as {key}")
+        else:
+            print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+            if not passed:
+                self.failed += 1
+
+    def finish(self):
+        for key in sorted(set(self.pending) - self.seen):
+            print(f"FAIL pending row {key} names no check of this script")
+            self.failed += 1
+        print(f"{self.failed} failed")
+        sys.exit(1 if self.failed else 0)
 
 
 def utilization(design, lef, settings, top=None):
@@ -204,6 +229,16 @@ def chain_step(design, lef, instance, pin):
     if master.startswith("BUF") and pin == "A":
         return 4
     return 5
+
+
+def leads_on(design, lef, sinks, drivers, net, depth):
+    """Whether a net reaches a chain element directly or through at most depth buffers, as repair
+    leaves it on a long chain hop."""
+    steps = [(chain_step(design, lef, *sink), sink) for sink in sinks.get(net, [])]
+    if any(step < 4 for step, _ in steps):
+        return True
+    return depth > 0 and any(leads_on(design, lef, sinks, drivers, drivers.get((sink[0], "Y")), depth - 1)
+                             for step, sink in steps if step == 4 and drivers.get((sink[0], "Y")))
 
 
 def trace_chains(design, lef):
@@ -241,7 +276,7 @@ def trace_chains(design, lef):
                     chain["end"] = pin
                 elif step == 4:
                     candidate = drivers.get((instance, "Y"))
-                    if candidate and any(chain_step(design, lef, *sink) < 4 for sink in sinks.get(candidate, [])):
+                    if candidate and leads_on(design, lef, sinks, drivers, candidate, 4):
                         following = candidate
                 if following or chain["end"]:
                     break
@@ -257,10 +292,11 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", default="signoff/pending")
     arguments = parser.parse_args()
 
-    report = Report()
     level = arguments.level
+    report = Report(level, arguments.pending)
     settings = read_settings(arguments.settings)
     lef = read_lef(arguments.lef)
     floorplan = read_def(arguments.floorplan)
@@ -443,8 +479,7 @@ def main():
     report.check("scan enable tree", enables and not stray and fanout <= limit,
                  f"{len(enables)} SE pins over {len(tree)} nets, {len(stray)} off the tree, largest fanout {fanout} of {limit}")
 
-    print(f"{report.failed} failed")
-    sys.exit(1 if report.failed else 0)
+    report.finish()
 
 
 if __name__ == "__main__":

@@ -22,67 +22,167 @@ buffer_ports -inputs -outputs
 set port_buffers [expr {[llength [$block getInsts]] - $before_ports}]
 detailed_placement
 
-# placement keeps a port net that reaches a macro as wire alone, which the clock must not be
-set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
-$clock_net setDoNotTouch 0
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# the clock multiplexers stand beside the clock port, where the core clock enters, since placement pulls them
+# toward the shift-clock divider at the west end and the core clock would run there and back
+if {[info exists ::env(CLOCK_MUX_CELLS)]} {
+  set port_box [[$block findBTerm $::env(CLOCK_PORT)] getBBox]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![llength [lmap pattern $::env(CLOCK_MUX_CELLS) { if {[string match $pattern $name]} { list 1 } continue }]]} continue
+    $inst setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [$port_box yMax]
+  }
+  detailed_placement
+}
 
 # the tree builder would give the SRAMs a tree of their own, balanced late against the registers; they leave
-# the clock net here and are hung on an early branch of the register tree once it stands
+# their clock nets here and are hung on an early branch of each net's tree once it stands. Hardened blocks
+# stay sinks of the tree, since their timing views carry the clock insertion inside them
 set macro_pins {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] in $::env(MACROS)} {
     lappend macro_pins [$inst findITerm $::env(MACRO_CLOCK_PIN)]
   }
 }
+set macro_nets {}
 foreach iterm $macro_pins {
+  dict lappend macro_nets [$iterm getNet] $iterm
   $iterm disconnect
 }
 
 clock_tree_synthesis {*}$::env(CLOCK_TREE_OPTIONS)
 
-# the trunk: the port net and the single buffers behind it, up to the first net that branches
-set trunk $clock_net
-while {1} {
-  set loads {}
-  foreach iterm [$trunk getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+# the trunk of a clock net: the net and the single buffers behind it, up to the first net that branches
+proc trunk_of {net} {
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
     }
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set output [[[lindex $loads 0] getInst] findITerm Y]
+    if {$output eq "NULL"} {
+      return $net
+    }
+    set net [$output getNet]
   }
-  set output [[[lindex $loads 0] getInst] findITerm Y]
-  if {[llength $loads] != 1 || $output eq "NULL"} break
-  set trunk [$output getNet]
 }
-puts "macro branch taps [$trunk getName]"
 
-# macro clock pins within reach of each other share a buffer between them, fed from the trunk
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+# macro clock pins on one clock net and within reach of each other share a buffer between them, fed from
+# that net's trunk
 set reach [expr {round($::env(MACRO_CLOCK_REACH) * $dbu)}]
 set groups {}
-foreach iterm [lsort -command {apply {{a b} {
-    expr {[lindex [pin_centre $a] 1] - [lindex [pin_centre $b] 1]}
-  }}} $macro_pins] {
-  lassign [pin_centre $iterm] x y
-  set placed 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [pin_centre [lindex $groups $index 0]] group_x group_y
-    if {abs($x - $group_x) + abs($y - $group_y) <= $reach} {
-      lset groups $index end+1 $iterm
-      set placed 1
-      break
+set group_trunks {}
+dict for {clock_net pins} $macro_nets {
+  set trunk [trunk_of $clock_net]
+  puts "macro branch of [$clock_net getName] taps [$trunk getName]"
+  set net_groups {}
+  foreach iterm [lsort -command {apply {{a b} {
+      expr {[lindex [pin_centre $a] 1] - [lindex [pin_centre $b] 1]}
+    }}} $pins] {
+    lassign [pin_centre $iterm] x y
+    set placed 0
+    for {set index 0} {$index < [llength $net_groups]} {incr index} {
+      lassign [pin_centre [lindex $net_groups $index 0]] group_x group_y
+      if {abs($x - $group_x) + abs($y - $group_y) <= $reach} {
+        lset net_groups $index end+1 $iterm
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend net_groups [list $iterm]
     }
   }
-  if {!$placed} {
-    lappend groups [list $iterm]
+  foreach group $net_groups {
+    lappend groups $group
+    lappend group_trunks $trunk
   }
+}
+
+# in a deep tree the trunk leads the registers by far more than the SRAMs' hold needs, and their read paths
+# then miss hold; where a level sets MACRO_CLOCK_LEAD, each group is fed instead from the tree net near it
+# whose arrival comes closest to that lead before the mean arrival of the registers under its trunk
+proc mean_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {[regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2}]
+  }
+  return {}
+}
+
+proc tree_below {net nets_name sinks_name} {
+  upvar $nets_name nets $sinks_name sinks
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm Y]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend nets [list [$output getNet] "[$inst getName]/Y" {*}[pin_centre $output]]
+      tree_below [$output getNet] nets sinks
+    } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+
+if {[info exists ::env(MACRO_CLOCK_LEAD)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set corner [[lindex [sta::scenes] 0] name]
+  set limit [expr {2 * $reach}]
+  set taps {}
+  foreach group $groups trunk $group_trunks {
+    set nets {}
+    set sinks {}
+    set seen 0
+    tree_below $trunk nets sinks
+    set total 0.0
+    set count 0
+    set step [expr {max(1, [llength $sinks] / 500)}]
+    foreach pin $sinks {
+      if {[incr seen] % $step} continue
+      set arrival [mean_arrival [get_pins $pin] $corner]
+      if {$arrival ne {}} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+    set target [expr {$total / max($count, 1) - $::env(MACRO_CLOCK_LEAD)}]
+    lassign [pin_centre [lindex $group 0]] x y
+    set best $trunk
+    set best_error {}
+    foreach candidate $nets {
+      lassign $candidate net pin net_x net_y
+      if {abs($net_x - $x) + abs($net_y - $y) > $limit} continue
+      set arrival [mean_arrival [get_pins $pin] $corner]
+      if {$arrival eq {}} continue
+      set error [expr {abs($arrival - $target)}]
+      if {$best_error eq {} || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+    puts [format "macro group at %.1f %.1f: registers at %.1f ps, taps %s" [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}] [expr {$target + $::env(MACRO_CLOCK_LEAD)}] [$best getName]]
+    lappend taps $best
+  }
+  set group_trunks $taps
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set branch 0
-foreach group $groups {
+foreach group $groups trunk $group_trunks {
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$branch]
   set net [odb::dbNet_create $block clknet_macro_$branch]
   $net setSigType CLOCK

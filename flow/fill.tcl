@@ -5,11 +5,7 @@ read_db $::env(RESULTS_DIR)/5_2_detail_route.odb
 # spacing to the wires
 filler_placement $::env(FILL_CELLS)
 
-# supplies of the fillers; placement keeps every port net that reaches a macro untouched, the supplies
-# too, which would stop the global connection
-foreach supply {VDD VSS} {
-  [[ord::get_db_block] findNet $supply] setDoNotTouch 0
-}
+# supplies of the fillers
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

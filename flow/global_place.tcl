@@ -9,11 +9,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
 # a port wired straight to a slice pin stays wire alone, since the top has no rows near the slices'
-# north edges and a buffer in the strip would turn a few microns of wire into a detour
+# north edges and a buffer in the strip would turn a few microns of wire into a detour; SRAMs and
+# supplies are left out, so that the clock gets its tree and the fillers their supply
+set macro_masters $::env(MACROS)
 foreach net [[ord::get_db_block] getNets] {
-  if {![llength [$net getBTerms]]} continue
+  if {![llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND}} continue
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [$master getName] ni $macro_masters} {
       $net setDoNotTouch 1
       break
     }

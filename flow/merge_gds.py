@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--tech", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--gds", nargs="+", required=True)
+    parser.add_argument("--block-gds", nargs="*", default=[])
     parser.add_argument("--black-boxes", nargs="*", default=[])
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -39,6 +40,28 @@ def main():
             cell.clear()
     for path in arguments.gds:
         layout.read(path)
+
+    # a hardened block brings its own layout, whose children are the kit's cells, taken by name, and the
+    # block's vias and black boxes, copied where the level has none of that name
+    for path in arguments.block_gds:
+        block_layout = db.Layout()
+        block_layout.read(path)
+        for block_cell in block_layout.top_cells():
+            target = layout.cell(block_cell.name)
+            if target is None:
+                continue
+            target.clear()
+            for index in block_layout.layer_indexes():
+                if not block_cell.shapes(index).is_empty():
+                    target.shapes(layout.layer(block_layout.get_info(index))).insert(block_cell.shapes(index))
+            for instance in block_cell.each_inst():
+                child = layout.cell(instance.cell.name)
+                if child is None:
+                    child = layout.create_cell(instance.cell.name)
+                    child.copy_tree(instance.cell)
+                array = instance.cell_inst.dup()
+                array.cell_index = child.cell_index()
+                target.insert(array)
 
     # the design alone, without the kit's cells that it does not place
     merged = db.Layout()

@@ -4,6 +4,7 @@ export CORE_MARGIN = 0.27
 export CHANNEL_WIDTH = 30
 export CHANNEL_MIN = 18
 export MACRO_HALO = 2
+export MACRO_ROW_GAP = 1.08
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
@@ -47,3 +48,9 @@ export ROUTING_ADJUSTMENT = 0.1
 
 # fill
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
+# power estimate; the SRAM figures are the estimated ones for IR analysis, in mW at 1 GHz
+export POWER_STAGE = final
+export POWER_TOGGLE_RATE = 0.2
+export POWER_MACRO_MW = fakeram7_64x256 3.0
+export BUMP_MAP =

@@ -180,23 +180,31 @@ def plan_slice(arguments):
         band_taps = 2 + max(0, math.ceil((columns_width + channel) / distance) - 1)
         taps = (stack_height * channel_taps + band * band_taps) / ROW_HEIGHT * tap_width * tap_height
 
-    # the band is a whole number of 2.16 um steps, where rows and M4 tracks meet, so that the
-    # stack keeps its pins on track when flush with the north edge
-    width = snap_up(columns_width + channel, SITE_WIDTH)
-    band = snap_up(band, 2.16)
-    height = snap_up(stack_height + band, ROW_HEIGHT)
-
     # the rails on the outer rows stay inside the die
+    width = snap_up(columns_width + channel, SITE_WIDTH)
     margin = number("CORE_MARGIN")
+
+    # stacked rows stand MACRO_ROW_GAP apart: the lowest pin of an SRAM lies 48 nm above its edge, and
+    # against the SRAM below the router finds no access to it but through the SRAM's own supply strap;
+    # each origin lies on the M4 pitch in y, so that the pins, which repeat at that pitch, are on tracks
+    row_gap = number("MACRO_ROW_GAP")
+    pitch = TRACKS["M4"][1]
+    height = snap_up(band + stack_height + (rows - 1) * row_gap, ROW_HEIGHT)
+    while True:
+        origins = [snap_down(margin + height - macro_height, pitch)]
+        for _ in range(rows - 1):
+            origins.append(snap_down(origins[-1] - row_gap - macro_height, pitch))
+        if origins[-1] - margin >= band - 1e-6:
+            break
+        height += ROW_HEIGHT
     core = (0.0, margin, width, margin + height)
 
     macros = []
     for name, (row, buffer) in sorted(slots.items(), key=lambda item: item[1]):
-        y = margin + height - (row + 1) * macro_height
         if buffer == 0:
-            macros.append((name, 0.0, y, "MY"))
+            macros.append((name, 0.0, origins[row], "MY"))
         else:
-            macros.append((name, width - macro_width, y, "R0"))
+            macros.append((name, width - macro_width, origins[row], "R0"))
 
     # north: the shader cluster's streams over the whole edge, the handshakes at the middle
     vertical = setting("PIN_LAYER_VERTICAL")
@@ -228,7 +236,8 @@ def plan_slice(arguments):
                                 "core": core, "macros": macros, "pins": pins})
     write_figures(arguments.figures, {
         "cell_area_um2": cell_area, "tap_area_estimate_um2": taps, "outline_width_um": width,
-        "outline_height_um": die_height, "channel_um": width - columns_width, "band_um": band,
+        "outline_height_um": die_height, "channel_um": width - columns_width, "band_um": origins[-1] - margin,
+        "macro_row_gap_um": origins[0] - origins[1] - macro_height,
         "planned_utilization_pct": 100 * (cell_area + taps) / (width * height - len(blocks) * macro_width * macro_height)})
 
 
@@ -323,21 +332,53 @@ def plan_top(arguments):
 
     # placement regions by hierarchy: register and test logic at the west end, each slice's merge
     # queue and position buffer at the top of the strip below it; a region is closed to other
-    # cells, so each is sized to its own cells at REGION_DENSITY
+    # cells, so each is sized to its own cells at REGION_DENSITY, flops counted as the scan flops
+    # that replace them after the floorplan
     def region_height(patterns, region_width):
-        area = sum(lef[master]["size"][0] * lef[master]["size"][1] for master, name in instances
-                   if any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")) for pattern in patterns))
+        area = 0.0
+        for master, name in instances:
+            if not any(fnmatch.fnmatchcase(name, pattern.replace("[", "[[]")) for pattern in patterns):
+                continue
+            found = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
+            if found:
+                master = f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}"
+            area += lef[master]["size"][0] * lef[master]["size"][1]
         return snap_up(area / number("REGION_DENSITY") / region_width, 2 * ROW_HEIGHT)
+
+    # the macros with their halos, which a region keeps clear of
+    halo = number("MACRO_HALO")
+    masters = dict((name, master) for master, name in memories)
+    blocked = []
+    for name, x, y, orientation in macros:
+        if name not in masters:
+            continue
+        macro_width, macro_height = lef[masters[name]]["size"]
+        if orientation in ("R90", "R270", "MXR90", "MYR90"):
+            macro_width, macro_height = macro_height, macro_width
+        blocked.append((x - halo, y - halo, x + macro_width + halo, y + macro_height + halo))
+
+    def widest_span(left, right, bottom):
+        spans = [(left, right)]
+        for x0, _, x1, y1 in blocked:
+            if y1 > bottom:
+                spans = [piece for low, high in spans for piece in ((low, min(high, x0)), (max(low, x1), high))
+                         if piece[1] - piece[0] > SITE_WIDTH]
+        low, high = max(spans, key=lambda span: span[1] - span[0])
+        return snap_up(low, SITE_WIDTH), snap_down(high, SITE_WIDTH)
 
     west_end = number("WEST_END_WIDTH")
     patterns = setting("WEST_END_CELLS").split()
     regions = [("west_end", patterns, (0.0, margin, west_end, margin + region_height(patterns, west_end)))]
+    top = margin + snap_down(strip - halo - margin, ROW_HEIGHT)
     for index in range(len(slices)):
         patterns = [pattern.replace("INDEX", str(index)) for pattern in setting("BELOW_SLICE_CELLS").split()]
         left = side + index * pitch
         right = left + slice_width
-        top = strip - number("MACRO_HALO")
-        regions.append((f"below_slice{index}", patterns, (left, top - region_height(patterns, right - left), right, top)))
+        span = (left, right)
+        for _ in range(4):
+            span = widest_span(left, right, top - region_height(patterns, span[1] - span[0]))
+        bottom = top - region_height(patterns, span[1] - span[0])
+        regions.append((f"below_slice{index}", patterns, (span[0], bottom, span[1], top)))
 
     write_plan(arguments.plan, {"die_width": width, "die_height": height, "row_top": strip,
                                 "core": core, "macros": macros, "pins": pins, "regions": regions})

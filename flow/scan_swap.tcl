@@ -52,6 +52,12 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+
+  # the new flop takes the old one's placement region, which the floorplan gave by name
+  set region [$inst getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $scan_flop
+  }
   odb::dbInst_destroy $inst
   $scan_flop rename $inst_name
   incr swapped

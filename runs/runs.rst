@@ -6,11 +6,15 @@ where the stage is "sign-off" and from the flow's own timing otherwise. WNS and 
 WNS is the worst of SS and FF. Overflow is that of the repaired global routes, DRC the router's markers on
 the final database, and cell area excludes fillers and taps.
 
-======================  ========  ========================  ======  =====  ========  ========  ===  ==========  ==========
-Run                     Level     Stage                     WNS     TNS    Hold WNS  Overflow  DRC  Cell area   Date
-======================  ========  ========================  ======  =====  ========  ========  ===  ==========  ==========
-slice_clock_tree_1      pa_slice  clock tree                +32.0   0      +10.0     n/a       n/a  1,719 um2   2026-12-20
-slice_route_1           pa_slice  sign-off                  +28.7   0      +7.8      1         8    1,752 um2   2026-12-20
-slice_floorplan_gap     pa_slice  final database (trial)    +3.1    0      +9.9      10        0    1,770 um2   2026-12-20
-slice_route_2           pa_slice  sign-off                  +34.0   0      +6.3      0         8    1,724 um2   2026-12-20
-======================  ========  ========================  ======  =====  ========  ========  ===  ==========  ==========
+======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========
+Run                     Level      Stage                     WNS     TNS      Hold WNS  Overflow  DRC  Cell area   Date
+======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========
+slice_clock_tree_1      pa_slice   clock tree                +32.0   0        +10.0     n/a       n/a  1,719 um2   2026-12-20
+slice_route_1           pa_slice   sign-off                  +28.7   0        +7.8      1         8    1,752 um2   2026-12-20
+slice_floorplan_gap     pa_slice   final database (trial)    +3.1    0        +9.9      10        0    1,770 um2   2026-12-20
+slice_route_2           pa_slice   sign-off                  +34.0   0        +6.3      0         8    1,724 um2   2026-12-20
+slice_route_3           pa_slice   sign-off                  +17.5   0        +7.0      2         0    1,731 um2   2026-12-20
+top_place_1             alioth_pa  detailed placement        +37.4   0        n/a       n/a       n/a  7,615 um2   2026-12-20
+power_grid_1            both       IR estimate               n/a     n/a      n/a       n/a       n/a  7,615 um2   2026-12-20
+top_clock_tree_1        alioth_pa  clock tree (trial 3)      -210.5  -21485  -283.8    n/a       n/a  8,067 um2   2026-12-20
+======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========

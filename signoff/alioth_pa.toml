@@ -1,4 +1,5 @@
-include = "signoff/alioth_pa.limits.toml"
+# the bump map gives power.sources, the feed points of each pad on the M9 mesh
+include = ["signoff/alioth_pa.limits.toml", "flow/alioth_pa.bumps.toml"]
 design = "designs/alioth_pa.json"
 
 [files]
@@ -33,6 +34,16 @@ model = ["models/fakeram7_64x256.sv"]
 # the hardened slice; its LEF, GDS and Liberty views come from the slice's own layout
 [[macro]]
 name = "pa_slice"
+lef = "build/pa_slice/views/routed/pa_slice.lef"
+gds = "build/pa_slice/final.gds"
+lib = { slow = "build/pa_slice/views/routed/pa_slice_slow.lib", typical = "build/pa_slice/views/routed/pa_slice_typical.lib", fast = "build/pa_slice/views/routed/pa_slice_fast.lib" }
+
+# the scan inputs carry nothing in the functional mode, where scan_en at 0 leaves the SI pins behind them
+# untimed; they take the 500 ps of the stream inputs there
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
 
 # every functional port in the test modes, against the phase of the registers behind it
 [[timing.port]]
