@@ -203,13 +203,13 @@ for the top and 0.3% inside a slice.
      - Measured
    * - die
      - 450 x 225 um
-     - from the first placement
+     - 381.83 x 194.13 um (run top_place_1)
    * - bumps
      - 8 x 4, 16 VDD
-     - from the bump map
+     - 8 x 4, 16 VDD, 12 of them over the macro columns (``flow/alioth_pa.bumps.toml``)
    * - power, small-triangle list stream at full rate
      - about 110 mW, 83 mW of it SRAM
-     - from the IR runs
+     - 147 mW with every net toggling in 20% of cycles, not yet the workload's activity (run power_grid_1, estimate)
    * - power, scan shift with 50% data toggling
      - below the functional figure, SRAM figures included
      - from the IR runs
@@ -218,7 +218,7 @@ for the top and 0.3% inside a slice.
      - from the IR runs
    * - worst static IR drop, top and slice
      - within 2.1% and 0.3%
-     - from the IR runs
+     - 3.21% and 0.75% on VDD (run power_grid_1, estimate)
 
 The SRAM power is taken from fixed figures per macro (3.0 mW for a 64x256,
 1.5 mW for a 256x64, 2.5 mW for a 256x128, each at 1 GHz) and added to every
@@ -228,7 +228,10 @@ instance in both workloads.
 Open items
 ==========
 
-* Every measured figure above waits for the runs that produce it.
+* The clock figures and the scan-shift power wait for the top's clock tree,
+  which has not converged yet, and the power figures for the workload's
+  activity.
+* The first IR estimate misses both shares.
 * The slice outline and ``TILE_BANKS`` are set from the first synthesis, so
   the die size and the bump map may still move by a few um.
 * The chain lengths are fixed only by the stitching after the first global
