@@ -17,4 +17,5 @@ slice_route_3           pa_slice   sign-off                  +17.5   0        +7
 top_place_1             alioth_pa  detailed placement        +37.4   0        n/a       n/a       n/a  7,615 um2   2026-12-20
 power_grid_1            both       IR estimate               n/a     n/a      n/a       n/a       n/a  7,615 um2   2026-12-20
 top_clock_tree_1        alioth_pa  clock tree (trial 3)      -210.5  -21485  -283.8    n/a       n/a  8,067 um2   2026-12-20
+top_clock_tree_2        alioth_pa  clock tree (core clock)   -51.6   -776    -7.5      n/a       n/a  8,005 um2   2026-12-20
 ======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========

@@ -62,7 +62,9 @@ Open, each with its figure in `signoff/pending`:
 - The top's mutants reach 25 of 30 against 26. No bench run reaches the five survivors.
 - The top's clock tree did not converge, so the top is not routed and has no GDS. The vertex and
   index ports of each slice are timed from the mean arrival of the top's registers on that slice's
-  clock, which has none.
+  clock, which has none. A trial that times them from the core clock's mean arrival met hold at SS
+  and left -7.5 ps of hold at FF and -51.6 ps of setup in the binner (run top_clock_tree_2); that
+  constraint change is not applied yet.
 - Static IR drop misses both shares in the first estimate.
 - The slice starts at 48.1% utilization, since its six SRAMs bound the outline.
 - Skew inside the slice is 95 ps with the SRAMs' early branch counted.
