@@ -93,7 +93,9 @@ The core clock trial changes the stream group of the functional constraints as f
     set stream_inputs ...
 
 The line ``set outside [at_mean_arrival clk_slice$slice]`` inside the loop goes. The budgets stay 500 ps
-for the maximum and 0 for the minimum.
+for the maximum and 0 for the minimum. The change was then made in ``constraints/alioth_pa.func.sdc``.
+With ideal clocks the top's synthesis and placement came out the same as in *Top placement on the routed
+slice* (+37.4 ps), since the core clock and the slice clocks arrive alike before the tree.
 
 What remains
 ------------

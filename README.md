@@ -63,8 +63,8 @@ Open, each with its figure in `signoff/pending`:
 - The top's clock tree did not converge, so the top is not routed and has no GDS. The vertex and
   index ports of each slice are timed from the mean arrival of the top's registers on that slice's
   clock, which has none. A trial that times them from the core clock's mean arrival met hold at SS
-  and left -7.5 ps of hold at FF and -51.6 ps of setup in the binner (run top_clock_tree_2); that
-  constraint change is not applied yet.
+  and left -7.5 ps of hold at FF and -51.6 ps of setup in the binner (run top_clock_tree_2). That
+  change is now in the functional constraints; the capture constraints still have the same fault.
 - Static IR drop misses both shares in the first estimate.
 - The slice starts at 48.1% utilization, since its six SRAMs bound the outline.
 - Skew inside the slice is 95 ps with the SRAMs' early branch counted.
