@@ -105,7 +105,8 @@
       "+test=reg_reset",
       "+test=limits",
       "+test=axi_error",
-      "+test=planes"
+      "+test=planes",
+      "+test=shift"
     ]
   },
   "spec": "doc/interface.rst",

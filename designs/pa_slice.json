@@ -39,7 +39,8 @@
       "+test=latency +slice=all",
       "+test=topologies +slice=all",
       "+test=backpressure +slice=all",
-      "+test=clipping +slice=all"
+      "+test=clipping +slice=all",
+      "+test=shift +slice=all"
     ]
   },
   "spec": "doc/interface.rst",

@@ -13,6 +13,17 @@ module alioth_pa_tb;
   localparam int ACK_GRACE = 40;
   localparam int STRIDE_CYCLES = 1000;
 
+  // longer than a whole flush (the tile table alone is 512 beats), so that a flush that did not wait
+  // for the slice would have set FLUSH_DONE by then
+  localparam int EARLY_FLUSH_WAIT = 2000;
+
+  // the fill is longer than the longest chain (about 5,480 flops, the top's own 2,802 and four slices'),
+  // so the window starts with every chain full of random bits and flops toggle about half the time
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam real SHIFT_STOPPED_NS = 4 * SHIFT_PERIOD_NS;
+  localparam int  SHIFT_FILL = 6000;
+  localparam int  SHIFT_WINDOW = 18000;
+
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
   localparam logic [7:0] ADDRESS_STATUS = 8'h08;
@@ -104,6 +115,7 @@ module alioth_pa_tb;
   logic         reg_rst_n = 1'b0;
   logic         scan_en = 1'b0;
   logic         scan_mode = 1'b0;
+  logic [3:0]   scan_in = 4'h0;
   logic         vtx_valid [4];
   logic         vtx_ready [4];
   logic [259:0] vtx_word [4];
@@ -183,7 +195,7 @@ module alioth_pa_tb;
     .csr_wdata   (csr_wdata),
     .csr_ack     (csr_ack),
     .csr_rdata   (csr_rdata),
-    .scan_in     (4'h0),
+    .scan_in     (scan_in),
     .scan_out    (scan_out),
     .scan_en     (scan_en),
     .scan_mode   (scan_mode)
@@ -641,6 +653,19 @@ module alioth_pa_tb;
     return 1'b1;
   endfunction
 
+  // every word up to the held vertices, the last index word of that slice aside
+  function automatic bit sources_done_but(input int held_slice, input int held_vertices);
+    for (int s = 0; s < 4; s++) begin
+      if (indices_accepted[s] < indices_total[s] - (s == held_slice ? 1 : 0)) begin
+        return 1'b0;
+      end
+      if (vertices_accepted[s] < (s == held_slice ? held_vertices : vertices_total[s])) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic int words_accepted();
     int sum;
     sum = 0;
@@ -712,11 +737,15 @@ module alioth_pa_tb;
   endtask
 
   task automatic flush_frame(input logic [31:0] status_extra);
+    host.write(ADDRESS_CONTROL, 32'h1);
+    finish_flush(status_extra);
+  endtask
+
+  task automatic finish_flush(input logic [31:0] status_extra);
     logic [31:0] status;
     int polls;
     unnumbered_first = '{0, 0};
     unnumbered_end = '{0, 0};
-    host.write(ADDRESS_CONTROL, 32'h1);
     polls = 0;
     do begin
       host.read(ADDRESS_STATUS, status);
@@ -1249,6 +1278,151 @@ module alioth_pa_tb;
     power_on(1'b0);
   endtask
 
+  // a flush written as soon as the frame's last index word is accepted, while that word waits in its
+  // slice for its batch's vertices, which the bench holds back; the flush must wait for that slice
+  function automatic logic vertex_last_flag(input int slice, input int word);
+    case (slice)
+      0: return slice_port[0].vertex_source.words[word][256];
+      1: return slice_port[1].vertex_source.words[word][256];
+      2: return slice_port[2].vertex_source.words[word][256];
+      default: return slice_port[3].vertex_source.words[word][256];
+    endcase
+  endfunction
+
+  function automatic logic index_end_flag(input int slice, input int word);
+    case (slice)
+      0: return slice_port[0].index_source.words[word][23];
+      1: return slice_port[1].index_source.words[word][23];
+      2: return slice_port[2].index_source.words[word][23];
+      default: return slice_port[3].index_source.words[word][23];
+    endcase
+  endfunction
+
+  function automatic void limit_vertices(input int slice, input int words);
+    case (slice)
+      0: slice_port[0].vertex_source.limit = words;
+      1: slice_port[1].vertex_source.limit = words;
+      2: slice_port[2].vertex_source.limit = words;
+      default: slice_port[3].vertex_source.limit = words;
+    endcase
+  endfunction
+
+  task automatic run_frame_flushed_early(input string directory);
+    int batches;
+    int last_slice;
+    int held_from;
+    bit held_word;
+    logic [31:0] status;
+    load_frame(directory);
+    prepare_frame();
+
+    // the frame's last batch must hold one index word, which its slice may take before the batch's vertices
+    batches = 0;
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int word = 0; word < indices_total[slice]; word++) begin
+        batches += index_end_flag(slice, word);
+      end
+    end
+    last_slice = (batches - 1) % 4;
+    if (batches < 5 || indices_total[last_slice] < 2 || !index_end_flag(last_slice, indices_total[last_slice] - 2)) begin
+      fail($sformatf("%s does not end with a batch of one index word after another batch of its slice", directory));
+      return;
+    end
+    held_from = 0;
+    for (int word = 0; word < vertices_total[last_slice] - 1; word++) begin
+      if (vertex_last_flag(last_slice, word)) begin
+        held_from = word + 1;
+      end
+    end
+    limit_vertices(last_slice, held_from);
+
+    source_enable <= #(drive_delay) 1'b1;
+    while (!sources_done_but(last_slice, held_from)) begin
+      @(posedge clk);
+    end
+    wait_core_cycles(READY_GRACE);
+    held_word = indices_accepted[last_slice] == indices_total[last_slice];
+
+    if (held_word) begin
+      host.write(ADDRESS_CONTROL, 32'h1);
+      wait_core_cycles(EARLY_FLUSH_WAIT);
+      host.write(ADDRESS_CONTROL, 32'h1);
+      host.read(ADDRESS_STATUS, status);
+      if (status !== STATUS_BUSY) begin
+        fail($sformatf("STATUS 0x%02x while the flush waits for slice %0d, expected BUSY alone", status, last_slice));
+      end
+      $display("flush written with slice %0d holding the last index word, %0d vertices held back",
+               last_slice, vertices_total[last_slice] - held_from);
+    end else begin
+      // a slice may also keep that word waiting until its batch is loaded
+      $display("slice %0d did not take the last index word before its vertices", last_slice);
+    end
+
+    limit_vertices(last_slice, MAX_VERTICES);
+    while (!sources_done()) begin
+      @(posedge clk);
+    end
+    source_enable <= #(drive_delay) 1'b0;
+    if (held_word) begin
+      finish_flush(32'h0);
+    end else begin
+      flush_frame(32'h0);
+    end
+    check_image(1'b1);
+    count_long_entries();
+  endtask
+
+  // scan shift with random chain data. scan_en and scan_mode change only while test_clk is stopped, and
+  // test_clk gives whole shifts of four phases, the first on phase 0, as on the tester.
+  real shift_start_ns = 0.0;
+  real shift_end_ns = 0.0;
+
+  task automatic shift_scan();
+    stop_clocks();
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SHIFT_STOPPED_NS);
+    test_clock_on = 1'b1;
+    for (int shift = 0; shift <= SHIFT_FILL + SHIFT_WINDOW; shift++) begin
+      @(posedge test_clk);
+      if (shift == SHIFT_FILL) begin
+        shift_start_ns = $realtime;
+      end
+      if (shift == SHIFT_FILL + SHIFT_WINDOW) begin
+        shift_end_ns = $realtime;
+      end
+      scan_in <= #(SHIFT_PERIOD_NS / 10.0) 4'($urandom);
+      repeat (3) @(posedge test_clk);
+    end
+    test_clock_on = 1'b0;
+    wait (!test_clk);
+    #(SHIFT_STOPPED_NS);
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    $display("FIGURE shift_start_ns %0d", longint'($ceil(shift_start_ns)));
+    $display("FIGURE shift_end_ns %0d", longint'($floor(shift_end_ns)));
+    $display("shift: %0d shifts at %0.1f ns, window of %0d", SHIFT_FILL + SHIFT_WINDOW + 1, SHIFT_PERIOD_NS,
+             SHIFT_WINDOW);
+  endtask
+
+  // the chains leave random state in every flop, so the block returns to func through a power-on
+  // reset, whose register check and a complete frame show that nothing of the shift remains
+  task automatic test_shift();
+    power_on(1'b0);
+    shift_scan();
+    por_n = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(REG_PERIOD_NS);
+    core_clock_on = 1'b1;
+    reg_clock_on = 1'b1;
+    test_clock_on = 1'b1;
+    power_on(1'b0);
+    run_frame_flushed_early("tests/cases/mixed/f0");
+    run_frame("tests/cases/mixed/f1", 1'b0, 1'b0);
+    run_frame("tests/cases/mixed/f2", 1'b0, 1'b0);
+  endtask
+
   task automatic test_core_reset();
     string directory;
     power_on(1'b1);
@@ -1413,6 +1587,9 @@ module alioth_pa_tb;
       end
       "reg_reset": begin
         test_reg_reset();
+      end
+      "shift": begin
+        test_shift();
       end
       "limits": begin
         power_on(1'b0);

@@ -11,6 +11,15 @@ module pa_slice_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_WAITS = 2;
+  localparam int RESET_CYCLES = 10;
+  localparam int RESET_GRACE = 3;
+
+  // the fill is longer than the longest chain (about 670 flops), so the window starts with every
+  // chain full of random bits and flops toggle about half the time
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam real SHIFT_STOPPED_NS = 4 * SHIFT_PERIOD_NS;
+  localparam int  SHIFT_FILL = 800;
+  localparam int  SHIFT_WINDOW = 2400;
 
   // clock
   function automatic real clock_period();
@@ -27,8 +36,16 @@ module pa_slice_tb;
   logic clk = 1'b0;
   logic [63:0] cycle = '0;
 
+  // a clock that is switched off stops low after its current cycle
+  real clock_half = clock_period() / 2.0;
+  bit  clock_on = 1'b1;
+
   initial begin
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      wait (clock_on);
+      #(clock_half) clk = 1'b1;
+      #(clock_half) clk = 1'b0;
+    end
   end
 
   always @(posedge clk) begin
@@ -54,7 +71,10 @@ module pa_slice_tb;
   logic         cfg_front_ccw = 1'b0;
   logic [1:0]   cfg_tile_shift = 2'd0;
   logic         status_idle;
+  logic [3:0]   scan_in = 4'h0;
   logic [3:0]   scan_out;
+  logic         scan_en = 1'b0;
+  logic         scan_mode = 1'b0;
 
   pa_slice dut (
     .clk            (clk),
@@ -77,10 +97,10 @@ module pa_slice_tb;
     .cfg_front_ccw  (cfg_front_ccw),
     .cfg_tile_shift (cfg_tile_shift),
     .status_idle    (status_idle),
-    .scan_in        (4'h0),
+    .scan_in        (scan_in),
     .scan_out       (scan_out),
-    .scan_en        (1'b0),
-    .scan_mode      (1'b0)
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode)
   );
 
   // drivers
@@ -285,6 +305,62 @@ module pa_slice_tb;
     end
   end
 
+  // scan shift
+  real shift_start_ns = 0.0;
+  real shift_end_ns = 0.0;
+
+  task automatic stop_clock();
+    clock_on = 1'b0;
+    wait (!clk);
+    #(SHIFT_STOPPED_NS);
+  endtask
+
+  // scan_en and scan_mode change only while the clock is stopped, as on the tester. The slice leaves
+  // shift with its core reset low, since the chains leave random state in every flop.
+  task automatic shift_and_recover();
+    @(posedge clk);
+    stop_clock();
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SHIFT_STOPPED_NS);
+    clock_half = SHIFT_PERIOD_NS / 2.0;
+    clock_on = 1'b1;
+    for (int shift = 0; shift <= SHIFT_FILL + SHIFT_WINDOW; shift++) begin
+      @(posedge clk);
+      if (shift == SHIFT_FILL) begin
+        shift_start_ns = $realtime;
+      end
+      if (shift == SHIFT_FILL + SHIFT_WINDOW) begin
+        shift_end_ns = $realtime;
+      end
+      scan_in <= #(SHIFT_PERIOD_NS / 10.0) 4'($urandom);
+    end
+    stop_clock();
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    rst_n = 1'b0;
+    #(SHIFT_STOPPED_NS);
+    $display("FIGURE shift_start_ns %0d", longint'($ceil(shift_start_ns)));
+    $display("FIGURE shift_end_ns %0d", longint'($floor(shift_end_ns)));
+    $display("shift: %0d shifts at %0.1f ns, window of %0d", SHIFT_FILL + SHIFT_WINDOW + 1, SHIFT_PERIOD_NS,
+             SHIFT_WINDOW);
+
+    // reset in func
+    clock_half = period_ns / 2.0;
+    clock_on = 1'b1;
+    for (int reset_cycle = 0; reset_cycle < RESET_CYCLES; reset_cycle++) begin
+      @(posedge clk);
+      if (reset_cycle >= RESET_GRACE && (vtx_ready || idx_ready)) begin
+        fail("vertex or index port ready during the reset after the shift");
+      end
+    end
+    rst_n <= #(drive_delay) 1'b1;
+    repeat (4) @(posedge clk);
+    if (!status_idle) begin
+      fail("status_idle low after the reset that follows the shift");
+    end
+  endtask
+
   task automatic run_frame(input string directory);
     int batch;
     // case files
@@ -394,6 +470,9 @@ module pa_slice_tb;
         pos_percent = 85;
         measuring = 1'b1;
       end
+      "shift": begin
+        case_name = "mixed";
+      end
       "backpressure": begin
         case_name = "mixed";
         vertex_gap = 30;
@@ -415,9 +494,12 @@ module pa_slice_tb;
 
     // reset
     rst_n = 1'b0;
-    repeat (10) @(posedge clk);
+    repeat (RESET_CYCLES) @(posedge clk);
     rst_n <= #(drive_delay) 1'b1;
     repeat (4) @(posedge clk);
+    if (test_name == "shift") begin
+      shift_and_recover();
+    end
     checking <= #(drive_delay) 1'b1;
 
     for (slice = first_slice; slice <= last_slice; slice++) begin

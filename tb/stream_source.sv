@@ -21,6 +21,9 @@ module stream_source #(
   logic [63:0] accept_cycle [DEPTH];
   int errors = 0;
 
+  // the bench may hold the stream back at a word of its choice
+  int limit = DEPTH;
+
   initial begin
     valid = 1'b0;
     data = '0;
@@ -49,6 +52,7 @@ module stream_source #(
     end
     total = lines;
     accepted = 0;
+    limit = DEPTH;
   endtask
 
   // ready is sampled at the edge and the outputs change drive_delay after it. The word in
@@ -62,7 +66,7 @@ module stream_source #(
       accepted = accepted + 1;
     end
 
-    if (!enable || accepted >= total) begin
+    if (!enable || accepted >= total || accepted >= limit) begin
       valid <= #(drive_delay) 1'b0;
     end else if (valid && !transfer) begin
       valid <= #(drive_delay) 1'b1;
