@@ -12,11 +12,13 @@ source [file join [file dirname [info script]] pa_slice.common.sdc]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# vertex and index streams, which reach the block's pins over wire alone
+# vertex and index streams, which reach the block's pins over wire alone. The top can add no cell on these
+# wires, and at FF its slice clock pins land up to 25 ps behind its core registers, so the inputs keep 25 ps
+# of hold inside the slice
 set stream_inputs [get_ports {vtx_valid vtx_data[*] vtx_last idx_valid idx_data[*]}]
 set stream_outputs [get_ports {vtx_ready idx_ready}]
 set_input_delay {*}$outside -max 650 $stream_inputs
-set_input_delay {*}$outside -min 0 $stream_inputs
+set_input_delay {*}$outside -min -25 $stream_inputs
 set_output_delay {*}$outside -max 650 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 

@@ -5,8 +5,10 @@ export SLICE_CHANNEL = 10
 export SLICE_CHANNEL_MAX = 12
 export SIDE_MARGIN = 5
 export NORTH_GAP = 3
-export STRIP_MIN = 45
-export MACRO_GAP = 8
+export STRIP_MIN = 92
+export MEMORY_EDGE = 1
+export MEMORY_CHANNEL = 15
+export MACRO_ROW_GAP = 1.08
 export MACRO_HALO = 2
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_R
@@ -46,6 +48,7 @@ export PLACE_SETUP_MARGIN = 10
 
 # clock tree
 export CLOCK_PORT = clk
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export CLOCK_MUX_CELLS = u_slice_clock_mux*.u_mux u_core_clock_mux.u_mux
 export MACRO_CLOCK_PIN = clk
 export CLOCK_WIRE_LAYER = M5
@@ -60,6 +63,9 @@ export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 # routing
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_ADJUSTMENT = 0.1
+
+# timing repair on the routed database, with a small hold margin, since extracted routes leave little error
+export ECO_HOLD_MARGIN = 5
 
 # fill
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -19,6 +19,47 @@ file delete $figures
 # a buffer at every port that switches, so that the slice's ports drive and load like a cell's pins
 set before_ports [llength [$block getInsts]]
 buffer_ports -inputs -outputs
+
+# buffer_ports passes over inputs under case analysis and the stream inputs, which keep their wire to the
+# slices; every other input that switches gets a buffer beside its pin. A stream input that also reaches
+# the strip gets a buffer there for those loads alone
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$name in $clock_ports || $net eq "NULL" || ![llength [$net getITerms]]} continue
+  set cell_loads {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] eq "input" && ![get_property [$pin instance] is_macro]} {
+      lappend cell_loads $pin
+    }
+  }
+  set clean [regsub -all {[^A-Za-z0-9]} $name _]
+  if {[$net isDoNotTouch]} {
+    if {[llength $cell_loads]} {
+      $net setDoNotTouch 0
+      insert_buffer -load_pins $cell_loads -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer_$clean \
+        -net_name port_net_$clean
+      $net setDoNotTouch 1
+    }
+    continue
+  }
+  if {[llength $cell_loads] == 1} {
+    set only [get_property [[lindex $cell_loads 0] instance] ref_name]
+    if {[regexp {^(BUF|HB)} $only]} continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -location [list $x $y] \
+    -buffer_name port_buffer_$clean -net_name port_net_$clean
+}
 set port_buffers [expr {[llength [$block getInsts]] - $before_ports}]
 detailed_placement
 
@@ -222,7 +263,11 @@ report_figures $figures clock_tree
 unset_case_analysis [get_ports scan_en]
 
 set before [llength [$block getInsts]]
+# scan_mode is held at 0 here, and the repair leaves a constant net as it is, though it reaches every clock
+# multiplexer and slice across the die; it is freed for this repair alone
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 set after_design [llength [$block getInsts]]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set after_setup [llength [$block getInsts]]

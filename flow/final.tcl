@@ -13,13 +13,14 @@ check_placement -verbose
 drt::check_drc -output_file $reports/final_drc.rpt
 check_antennas -report_file $reports/final_antenna.txt
 
-# timing on extracted wires at both corners, with scan_en free as in the repairs
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# timing on extracted wires at both corners. The constraints are read once the parasitics stand, since the
+# port budgets take the register nearest the mean clock arrival as it stands then
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/final.spef
 read_spef $::env(RESULTS_DIR)/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_figures $figures final_func
 unset_case_analysis [get_ports scan_en]
 report_figures $figures final_scan_free

@@ -8,15 +8,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # the scan enable keeps its loads until the chains are stitched, which give it a tree by location
 set_dont_touch [get_nets -of_objects [get_ports scan_en]]
 
-# a port wired straight to a slice pin stays wire alone, since the top has no rows near the slices'
-# north edges and a buffer in the strip would turn a few microns of wire into a detour; SRAMs and
-# supplies are left out, so that the clock gets its tree and the fillers their supply
-set macro_masters $::env(MACROS)
-foreach net [[ord::get_db_block] getNets] {
-  if {![llength [$net getBTerms]] || [$net getSigType] in {POWER GROUND}} continue
+# a stream port on the north edge stays wire alone to the slice pins below it, since the top has no rows
+# near the slices' north edges and a buffer in the strip would turn a few microns of wire into a detour;
+# the clock stage buffers such a net's loads in the strip apart from it
+set block [ord::get_db_block]
+set north [[$block getDieArea] yMax]
+foreach net [$block getNets] {
+  set bterms [$net getBTerms]
+  if {[llength $bterms] != 1 || [[[lindex $bterms 0] getBBox] yMax] != $north} continue
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] && [$master getName] ni $macro_masters} {
+    if {[$master isBlock] && [$master getName] ni $::env(MACROS)} {
       $net setDoNotTouch 1
       break
     }

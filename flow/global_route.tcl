@@ -26,7 +26,11 @@ report_figures $figures global_route
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 global_route -start_incremental
+# scan_mode is held at 0 here, and the repair leaves a constant net as it is, though it reaches every clock
+# multiplexer and slice across the die; it is freed for this repair alone
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 
 # setup is repaired only where it fails, and without a margin, since detailed routes come out faster than
 # global ones and the repair resizes cells on paths that meet as well

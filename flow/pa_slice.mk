@@ -24,7 +24,7 @@ export SCAN_ENABLE_FANOUT = 24
 
 # power grid
 export PDN_PIN_LAYER = M6
-export PDN_M5_PITCH = 4.32
+export PDN_M5_PITCH = 2.88
 export PDN_M6_PITCH = 4.32
 
 # placement
@@ -33,6 +33,7 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASR* DHL*
 
 # clock tree
 export CLOCK_PORT = clk
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export MACRO_CLOCK_PIN = clk
 export CLOCK_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 50
@@ -45,6 +46,9 @@ export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*
 # routing
 export MIN_CLOCK_ROUTING_LAYER = M4
 export ROUTING_ADJUSTMENT = 0.1
+
+# timing repair on the routed database, with a small hold margin, since extracted routes leave little error
+export ECO_HOLD_MARGIN = 5
 
 # fill
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

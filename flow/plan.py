@@ -275,28 +275,33 @@ def plan_top(arguments):
 
     macros = [(name, side + index * pitch, strip, "R0") for index, name in enumerate(slices)]
 
-    # staging macros on their side along the south edge at the centre, pins up to the logic;
-    # tile-state banks upright beside them, pins toward the centre
-    centre = width / 2
-    gap = number("MACRO_GAP")
+    # the memories stand upright at both ends of the strip with their pins toward the centre, which
+    # leaves the middle to the logic and M2 and M4 free across it: at each end a staging macro against
+    # the die's edge, then a channel for its pins, then a column of two tile-state banks. A memory's pins
+    # stand on its west edge in R0 and repeat at the M4 pitch, so each origin lies on that pitch in y.
+    # Lying memories were tried, and their pins, side by side on M4 along the north edge, left the
+    # router no access that kept clear of the memories' own supply straps
     staging = sorted(name for master, name in memories if lef[master]["size"][1] > 60)
     banks = sorted(name for master, name in memories if name not in staging)
-    staging_length, staging_depth = lef[next(m for m, n in memories if n in staging)]["size"][::-1]
-    bank_width = lef[next(m for m, n in memories if n in banks)]["size"][0]
-    x = centre - len(staging) * staging_length / 2 - (len(staging) - 1) * gap / 2
-    for name in staging:
-        macros.append((name, x, margin, "R270"))
-        x += staging_length + gap
-    west_banks = banks[:len(banks) // 2]
-    east_banks = banks[len(banks) // 2:]
-    x = centre - len(staging) * staging_length / 2 - (len(staging) - 1) * gap / 2
-    for name in reversed(west_banks):
-        x -= gap + bank_width
-        macros.append((name, x, margin, "MY"))
-    x = centre + len(staging) * staging_length / 2 + (len(staging) - 1) * gap / 2
-    for name in east_banks:
-        macros.append((name, x + gap, margin, "R0"))
-        x += gap + bank_width
+    masters = dict((name, master) for master, name in memories)
+    memory_width = lef[masters[staging[0]]]["size"][0]
+    bank_height = lef[masters[banks[0]]]["size"][1]
+    track_pitch = TRACKS["M4"][1]
+    bottom = snap_up(margin, track_pitch)
+    stacked = snap_up(bottom + bank_height + number("MACRO_ROW_GAP"), track_pitch)
+    edge = number("MEMORY_EDGE")
+    column = edge + memory_width + number("MEMORY_CHANNEL")
+    if stacked + bank_height + number("MACRO_HALO") > strip or len(staging) != 2 or len(banks) != 4:
+        raise SystemExit("the memories do not fit at the ends of the strip")
+    macros.append((staging[0], edge, bottom, "MY"))
+    macros.append((banks[0], column, bottom, "MY"))
+    macros.append((banks[1], column, stacked, "MY"))
+    macros.append((staging[1], width - edge - memory_width, bottom, "R0"))
+    macros.append((banks[2], width - column - memory_width, bottom, "R0"))
+    macros.append((banks[3], width - column - memory_width, stacked, "R0"))
+    memory_end = column + memory_width
+    centre = width / 2
+    staging_length = lef[masters[staging[0]]]["size"][1]
 
     # north: each stream pin straight above the slice pin that it feeds
     pins = []
@@ -309,7 +314,7 @@ def plan_top(arguments):
         layer, x0, y0, x1, y1 = block_pins[f"{found.group(1)}_{found.group(3)}"][0]
         pins.append((name, layer, side + index * pitch + (x0 + x1) / 2, height))
 
-    # south: the write master over the staging macros, the clock and resets at the centre
+    # south: the write master at the centre, with the clock and resets in its middle
     vertical = setting("PIN_LAYER_VERTICAL")
     span = len(staging) * staging_length / 2
     axi_west = matching(ports, [r"axi_aw.*", r"axi_wvalid", r"axi_wready", r"axi_wlast", r"axi_wstrb\[\d+\]"])
@@ -320,10 +325,11 @@ def plan_top(arguments):
     pins += spread(controls, vertical, centre + number("CLOCK_PIN_GAP"), centre + 2 * number("CLOCK_PIN_GAP"), 0.0, True)
     pins += spread(axi_east, vertical, centre + 2 * number("CLOCK_PIN_GAP"), centre + span, 0.0, True)
 
-    # west: register port, its clock and reset, the test clock and the scan ports, along the strip
+    # west: register port, its clock and reset, the test clock and the scan ports, above the strip beside
+    # slice 0, since the staging macro stands against the west edge of the strip
     horizontal = setting("PIN_LAYER_HORIZONTAL")
     west = matching(ports, [r"scan_.*", "test_clk", "reg_clk", "reg_rst_n", r"csr_.*"])
-    pins += spread(west, horizontal, margin + number("PIN_MARGIN"), strip - number("PIN_MARGIN"), 0.0, False)
+    pins += spread(west, horizontal, strip + number("PIN_MARGIN"), height - margin - number("PIN_MARGIN"), 0.0, False)
 
     placed = {name for name, *_ in pins}
     missing = [name for name, _ in ports if name not in placed]
@@ -368,7 +374,9 @@ def plan_top(arguments):
 
     west_end = number("WEST_END_WIDTH")
     patterns = setting("WEST_END_CELLS").split()
-    regions = [("west_end", patterns, (0.0, margin, west_end, margin + region_height(patterns, west_end)))]
+    # the west end sits beside the western column of banks
+    left = snap_up(memory_end + halo, SITE_WIDTH)
+    regions = [("west_end", patterns, (left, margin, left + west_end, margin + region_height(patterns, west_end)))]
     top = margin + snap_down(strip - halo - margin, ROW_HEIGHT)
     for index in range(len(slices)):
         patterns = [pattern.replace("INDEX", str(index)) for pattern in setting("BELOW_SLICE_CELLS").split()]

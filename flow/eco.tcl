@@ -1,0 +1,81 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/figures.tcl
+read_db $::env(RESULTS_DIR)/5_2_detail_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set reports $::env(RESULTS_DIR)/reports
+set figures $reports/eco.txt
+file delete $figures
+
+# timing on the extracted routes, which the timer sees once they are read back. The constraints are read
+# after extraction, since the port budgets take the register nearest the mean clock arrival as it stands
+# then, and scan_en is free as in the earlier repairs
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+report_figures $figures eco_before
+
+# each signal net's pins and their places, to find the nets that the repair touches
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set places {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend places "$pin [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $places]
+  }
+  return $pins
+}
+
+set block [ord::get_db_block]
+set before [llength [$block getInsts]]
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set touched 0
+puts "eco: worst setup $setup_slack, worst hold $hold_slack"
+if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
+  set pins_before [net_pins]
+  global_route -start_incremental
+  if {$setup_slack < 0} {
+    repair_timing -setup
+  }
+  unset_dont_use $::env(HOLD_DELAY_CELLS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+  detailed_placement
+  check_placement -verbose
+
+  # the router keeps the wires of every net whose pins stayed where they were
+  set pins_after [net_pins]
+  dict for {name places} $pins_after {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $places} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+}
+
+set report [open $figures a]
+puts $report "eco_cells_added [expr {[llength [$block getInsts]] - $before}]"
+puts $report "eco_nets_rerouted $touched"
+close $report
+write_db $::env(RESULTS_DIR)/5_2_eco.odb
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/5_2_eco.spef
+read_spef $::env(RESULTS_DIR)/5_2_eco.spef
+report_figures $figures eco_after
+puts [read [open $figures]]
