@@ -65,11 +65,11 @@ Clocks and resets
      - 1.0 GHz
      - core clock, at most 600 ps of insertion to any register or macro
    * - ``reg_clk``
-     - west
+     - west, above the strip
      - 200 MHz
      - register port, asynchronous to ``clk``
    * - ``test_clk``
-     - west
+     - west, above the strip
      - 400 MHz
      - test only, divided inside into four 100 MHz shift phases
    * - ``rst_n``, ``por_n``
@@ -77,7 +77,7 @@ Clocks and resets
      - asynchronous
      - core resets, synchronized inside
    * - ``reg_rst_n``
-     - west
+     - west, above the strip
      - asynchronous
      - register-domain reset, synchronized inside
 

@@ -555,17 +555,27 @@ the same *y*, with channels of at most 12 um between them (4 x 100 + 3 x 12 =
 run straight down to the slice pins. The channels hold little beyond the
 top's clock and reset wiring to the slices.
 
-The top's logic and macros fill a strip of about 45 um along the south edge.
-The merge and the binner sit at the centre, the tile-state banks beside the
-binner, and the two staging macros beside the AXI pins at the centre of the
-south edge. The register bridge, register file, shift-clock divider and test
-control sit at the west end, and each slice's merge FIFO and position buffer
-sit below that slice. A ``fakeram_256x64`` (16.7 x 42.0 um) stands upright in
-the strip with its pins toward the binner. A ``fakeram_256x128`` (16.7 x
-84.0 um) lies on its side along the south edge with its pins facing north. The
-top's four banks and two staging macros take about 5,600 um2, and 14,000 cells
-at the same estimate about 2,200 um2, so the strip's size is set by the macro
-height and the routing rather than by cell area.
+The top's logic and macros fill a strip along the south edge. The merge and
+the binner sit at the centre, the AXI master and its pins at the centre of the
+south edge, and each slice's merge FIFO and position buffer below that slice.
+The six memories stand upright at the two ends of the strip with their pins
+toward the centre: at each end a ``fakeram_256x128`` (16.7 x 84.0 um) against
+the die's edge, a channel of 15 um for its pins, and a column of two
+``fakeram_256x64`` (16.7 x 42.0 um) tile-state banks. The register bridge,
+register file, shift-clock divider and test control sit beside the western
+column of banks. The strip is as tall as a staging macro, about 93 um, so its
+height is set by the macros rather than by cell area, and the middle of the
+strip has no macro to close M2 and M4 across it.
+
+The kit's SRAM views have their pins on one vertical edge on M4, at a pitch of
+six M4 tracks, between the memory's own M4 supply straps. Upright, each pin is
+reached along its own M4 track from the side. A memory lying on its side puts
+its pins along a horizontal edge, where only a via from M5 reaches them, and
+that via's M4 enclosure falls within the spacing of the supply straps; the
+router could not route such a floorplan cleanly. Upright banks in a strip
+barely taller than a bank close M2 and M4 across the strip, and the traffic
+between the ends and the centre then has M6 alone. *Top floorplan, memory
+placement* in ``runs/`` has the figures of both.
 
 Pins
 ----
@@ -582,14 +592,16 @@ Pins
    * - south, centre
      - AXI, ``clk``, ``rst_n``, ``por_n``
      - 196
-   * - west
+   * - west, above the strip
      - register port, ``reg_clk``, ``reg_rst_n``, ``test_clk``, scan
      - 88
 
 A slice's 293 north pins on M5 (48 nm pitch) need 14 um at one per track, so
 they are spread at about six tracks over the slice width. Each slice has the
 same pins in the same places on its own north edge, and about 250 pins on its
-south edge toward the strip.
+south edge toward the strip. The west pins stand beside slice 0, since the
+staging macro fills the strip's west edge, and reach the strip over the
+5 um margin between the slice and the die's edge.
 
 Routing layers
 --------------
@@ -613,15 +625,14 @@ drawn.
 Measured outlines
 -----------------
 
-The outlines below are those of the first layouts built by the flow. The
-slice comes from *Slice route, third run* and the top from *Top placement on
-the routed slice*. The slice's cells fill the channel at its 18 um minimum,
-below which its rows would get no taps, so it starts under 52%. The SRAM rows of
+The outlines below are those of the layouts built by the flow. The slice
+comes from *Slice route, fourth run* and the top from *Top floorplan, memory
+placement*. The slice's cells fill the channel at its 18 um minimum, below
+which its rows would get no taps, so it starts under 52%. The SRAM rows of
 each column stand 1.104 um apart, which the router needs to reach the lowest
 pin of the upper SRAM, and each SRAM origin lies on the 0.048 um pitch of the
 M4 tracks. The top's utilization counts the strip's rows alone, after
-synthesis and before scan, and rises to 75% of the rows, regions included,
-once scan and timing repair have added their cells.
+synthesis and before scan.
 
 .. list-table::
    :header-rows: 1
@@ -637,13 +648,13 @@ once scan and timing repair have added their cells.
    * - slice utilization at the floorplan
      - 48.1%
    * - die
-     - 381.83 x 194.13 um
+     - 381.83 x 239.49 um
    * - channel between slices
      - 10.42 um
    * - strip height
-     - 47.52 um
+     - 92.88 um
    * - top utilization at the floorplan
-     - 51.8%
+     - 22.0%
 
 Budgets
 =======

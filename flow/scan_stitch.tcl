@@ -160,7 +160,9 @@ for {set j 0} {$j < [llength $chains]} {incr j} {
       set latch [odb::dbInst_create $block $lockup_master "scan_lockup_[plain_name $slice]_$j"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$previous findITerm clk] getNet]
-      set net [odb::dbNet_create $block "scan_lockup_[plain_name $slice]_$j"]
+      # a Verilog module keeps nets and instances in one name space, so the latch's output takes a name
+      # of its own
+      set net [odb::dbNet_create $block "scan_lockup_[plain_name $slice]_${j}_q"]
       [$latch findITerm Q] connect $net
       lassign [centre $input] x y
       $latch setLocation $x [expr {[[$slice getBBox] yMin] - round(($::env(MACRO_HALO) + 1) * $dbu)}]

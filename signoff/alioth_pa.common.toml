@@ -1,5 +1,9 @@
 design = "designs/alioth_pa.json"
 
+# the top is timed, simulated and traced flat over its four slices, which takes several times a
+# block's time
+patience = 3
+
 [files]
 synth = "build/alioth_pa/synth.v"
 def = "build/alioth_pa/final.def"
@@ -35,6 +39,7 @@ name = "pa_slice"
 lef = "build/pa_slice/views/routed/pa_slice.lef"
 gds = "build/pa_slice/final.gds"
 lib = { slow = "build/pa_slice/views/routed/pa_slice_slow.lib", typical = "build/pa_slice/views/routed/pa_slice_typical.lib", fast = "build/pa_slice/views/routed/pa_slice_fast.lib" }
+report = "build/pa_slice/signoff/full/report.json"
 
 # the scan inputs carry nothing in the functional mode, where scan_en at 0 leaves the SI pins behind them
 # untimed; they take the 500 ps of the stream inputs there
