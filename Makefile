@@ -175,10 +175,11 @@ $(RESULTS_DIR)/reports/power_estimate.txt: $(RESULTS_DIR)/power.key
 	CORNERS=typical $(call layout_stage,flow/power_estimate.tcl,$(RESULTS_DIR)/power_estimate.log)
 power_estimate: $(RESULTS_DIR)/reports/power_estimate.txt
 
-# floorplan and scan targets of the placed level
-targets: $(RESULTS_DIR)/3_3_detail_place.odb flow/check_floorplan.py
+# floorplan and scan targets of the placed level; TARGETS_STAGE names a later one, such as the routed level
+TARGETS_STAGE ?= 3_3_detail_place
+targets: $(RESULTS_DIR)/$(TARGETS_STAGE).odb flow/check_floorplan.py
 	python3 flow/check_floorplan.py $(LEVEL) --floorplan $(RESULTS_DIR)/1_floorplan.def \
-	  --placed $(RESULTS_DIR)/3_3_detail_place.def --settings flow/$(LEVEL).mk --lef $(PLAN_LEFS) $(BLOCK_LEFS)
+	  --placed $(RESULTS_DIR)/$(TARGETS_STAGE).def --settings flow/$(LEVEL).mk --lef $(PLAN_LEFS) $(BLOCK_LEFS)
 
 endif
 
@@ -252,6 +253,11 @@ scan: $(CELL_MODELS) $(if $(filter 3_3_detail_place,$(SCAN_STAGE)),$(RESULTS_DIR
 	  $(SCAN_TESTER_$(LEVEL)) --cells $(CELL_MODELS) --model $(MACRO_MODELS) --work $(CHECKS)/$(LEVEL)/scan \
 	  --simulate "$(SIMULATE)"
 
+# the routed netlist, for a shift simulation of the final layouts
+$(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.odb
+	$(call layout_netlist,$<,$@)
+scan: $(if $(filter final,$(SCAN_STAGE)),$(RESULTS_DIR)/final.v)
+
 # chain lengths of the level's own flops
 chains: $(RESULTS_DIR)/3_2_scan_stitch.odb
 	python3 tests/scan/chain_balance.py --level $(LEVEL) --order $(RESULTS_DIR)/scan_order.txt
@@ -283,4 +289,52 @@ VT_DESIGN ?= $(RESULTS_DIR)/3_3_detail_place.def
 vt: $(if $(filter $(RESULTS_DIR)/3_3_detail_place.def,$(VT_DESIGN)),$(RESULTS_DIR)/3_3_detail_place.odb)
 	python3 flow/check_vt.py --level $(LEVEL) $(VT_DESIGN)
 
+# setup and hold of the routed level timed flat with its block's netlist and parasitics in every copy, in
+# every mode at every corner; FLAT_DATABASE names another layout of the level, such as a clock-tree trial,
+# whose wires are estimated from its placement unless FLAT_SPEF gives them
+.PHONY: flat
+FLAT_DATABASE ?= $(RESULTS_DIR)/final.odb
+FLAT_SPEF ?= $(if $(filter $(RESULTS_DIR)/final.odb,$(FLAT_DATABASE)),$(RESULTS_DIR)/final.spef)
+FLAT_BLOCK := $(BLOCKS_$(LEVEL))
+flat: $(if $(filter $(RESULTS_DIR)/final.odb,$(FLAT_DATABASE)),$(RESULTS_DIR)/final.odb)
+	python3 flow/flat_timing.py --level $(LEVEL) --database $(FLAT_DATABASE) $(if $(FLAT_SPEF),--spef $(FLAT_SPEF)) \
+	  --macros $(MACROS) --block $(FLAT_BLOCK) --block-database $(BUILD)/$(FLAT_BLOCK)/final.odb \
+	  --block-spef $(BUILD)/$(FLAT_BLOCK)/final.spef --block-macros $(MACROS_$(FLAT_BLOCK)) --instances $(SLICES) \
+	  --runner "$(LAYOUT_SCRIPT)" --work $(CHECKS)/$(LEVEL)/flat
+
 endif
+
+# the top timed flat over the routed slices
+.PHONY: alioth_pa-flat
+alioth_pa-flat: pa_slice-views
+	+$(MAKE) --no-print-directory LEVEL=alioth_pa flat
+
+# the sign-off command in full on a level, and on its shift workload for power and static drop alone,
+# each run by itself, since one full run takes most of the machine's memory
+.PHONY: $(addprefix signoff-full-,$(LEVELS)) $(addprefix signoff-shift-,$(LEVELS))
+$(addprefix signoff-full-,$(LEVELS)): signoff-full-%:
+	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/$*/signoff/full
+$(addprefix signoff-shift-,$(LEVELS)): signoff-shift-%:
+	signoff run signoff/$*_shift.toml --only power,ir -j $(THREADS) --out $(BUILD)/$*/signoff/shift
+
+# every level rebuilt to its GDS, the slice with the views that the top is placed on
+.PHONY: signoff-build
+signoff-build: pa_slice-final pa_slice-gds pa_slice-views alioth_pa-final alioth_pa-gds
+
+# the whole sign-off: the command on each level, then the project's own checks on the final layouts, the
+# slice's before the top's, since the top's clock check adds the slice's figures. Every step runs whatever
+# an earlier one gave, a line for each closes the run, and any failure fails the target.
+SIGNOFF_STEPS := $(addprefix signoff-full-,$(LEVELS)) $(addprefix signoff-shift-,$(LEVELS)) \
+  $(foreach level,$(LEVELS),$(addprefix $(level)-,scan reset clocks chains vt targets)) alioth_pa-flat
+SIGNOFF_FINAL = SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF=$(BUILD)/$${step%%-*}/final.spef \
+  VT_DESIGN=$(BUILD)/$${step%%-*}/final.def TARGETS_STAGE=final
+DRY_RUN := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),dry run: )
+.PHONY: signoff
+signoff: signoff-build
+	@status=0; summary=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step $(SIGNOFF_FINAL); then result=PASS; else result=FAIL; status=1; fi; \
+	  summary="$${summary}$(DRY_RUN)$$result $$step"$$'\n'; \
+	done; \
+	printf '%s' "$$summary"; \
+	exit $$status

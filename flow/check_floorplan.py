@@ -216,7 +216,7 @@ def utilization(design, lef, settings, top=None):
 
 def chain_step(design, lef, instance, pin):
     """How a chain goes on through a load: 0 scan flop, 1 lockup latch, 2 hardened block,
-    3 scan output port, 4 buffer, 5 anything else, which a chain never takes."""
+    3 scan output port, 4 buffer, inverter or hold delay cell, 5 anything else, which a chain never takes."""
     if instance == "PIN":
         return 3 if pin.startswith("scan_out") else 5
     master = design["components"][instance]["master"]
@@ -226,9 +226,24 @@ def chain_step(design, lef, instance, pin):
         return 1
     if lef[master]["class"].startswith("BLOCK") and pin.startswith("scan_in"):
         return 2
-    if master.startswith("BUF") and pin == "A":
+    if master.startswith(("BUF", "INV", "HB")) and pin == "A":
         return 4
     return 5
+
+
+# repair strings up to nine buffers on the routed top's hop from the last slice to the scan outputs
+HOP_BUFFERS = 12
+
+
+def clock_root(design, net_of, drivers, net):
+    """The net above a clock tree's buffers and inverters, such as a clock multiplexer's output."""
+    seen = set()
+    while net in drivers and net not in seen:
+        seen.add(net)
+        if not design["components"][drivers[net]]["master"].startswith(("BUF", "INV")):
+            break
+        net = net_of.get((drivers[net], "A"))
+    return net
 
 
 def leads_on(design, lef, sinks, drivers, net, depth):
@@ -276,7 +291,7 @@ def trace_chains(design, lef):
                     chain["end"] = pin
                 elif step == 4:
                     candidate = drivers.get((instance, "Y"))
-                    if candidate and leads_on(design, lef, sinks, drivers, candidate, 4):
+                    if candidate and leads_on(design, lef, sinks, drivers, candidate, HOP_BUFFERS):
                         following = candidate
                 if following or chain["end"]:
                     break
@@ -445,10 +460,11 @@ def main():
     if level == "alioth_pa":
         crossings = [len(chain["blocks"]) - 1 for chain in chains]
         latches = [len(chain["latches"]) for chain in chains]
-        clocks = {(instance, pin): net for net, entry in design["nets"].items() for instance, pin in entry["connections"]
-                  if pin in ("clk", "CLK")}
+        net_of = {(instance, pin): net for net, entry in design["nets"].items() for instance, pin in entry["connections"]}
+        drivers = {net: instance for (instance, pin), net in net_of.items() if pin == "Y"}
         wrong = [latch for chain in chains for latch, launching in zip(chain["latches"], chain["blocks"])
-                 if clocks.get((latch, "CLK")) != clocks.get((launching, "clk"))]
+                 if clock_root(design, net_of, drivers, net_of.get((latch, "CLK")))
+                 != clock_root(design, net_of, drivers, net_of.get((launching, "clk")))]
         report.check("lockup latches", all(chain["blocks"] for chain in chains) and latches == crossings and not wrong,
                      f"slices per chain {[len(chain['blocks']) for chain in chains]}, latches {latches}, "
                      f"{len(wrong)} not on the launching slice's clock")
@@ -467,7 +483,7 @@ def main():
     while frontier:
         net = frontier.pop()
         for instance, pin in loads.get(net, []):
-            if instance != "PIN" and design["components"][instance]["master"].startswith("BUF"):
+            if instance != "PIN" and design["components"][instance]["master"].startswith(("BUF", "INV")):
                 for output, (driver, _) in driver_of.items():
                     if driver == instance and output not in tree:
                         tree.add(output)
