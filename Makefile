@@ -179,7 +179,8 @@ power_estimate: $(RESULTS_DIR)/reports/power_estimate.txt
 TARGETS_STAGE ?= 3_3_detail_place
 targets: $(RESULTS_DIR)/$(TARGETS_STAGE).odb flow/check_floorplan.py
 	python3 flow/check_floorplan.py $(LEVEL) --floorplan $(RESULTS_DIR)/1_floorplan.def \
-	  --placed $(RESULTS_DIR)/$(TARGETS_STAGE).def --settings flow/$(LEVEL).mk --lef $(PLAN_LEFS) $(BLOCK_LEFS)
+	  --placed $(RESULTS_DIR)/$(TARGETS_STAGE).def --settings flow/$(LEVEL).mk --lef $(PLAN_LEFS) $(BLOCK_LEFS) \
+	  $(if $(filter-out 3_3_detail_place,$(TARGETS_STAGE)),--stage $(TARGETS_STAGE))
 
 endif
 

@@ -164,21 +164,24 @@ def overlap(a, b):
 
 
 class Report:
-    """A miss listed in the pending file under floorplan/LEVEL/check_name stays open and does not fail the run."""
+    """A miss listed in the pending file under floorplan/LEVEL/check_name stays open and does not fail the run;
+    on a later stage than the placed one, the key is floorplan/LEVEL/STAGE/check_name."""
 
-    def __init__(self, level, pending_path):
+    def __init__(self, level, pending_path, stage=None):
         self.failed = 0
-        self.level = level
+        self.prefix = f"floorplan/{level}/" + (f"{stage}/" if stage else "")
         self.pending = {}
         self.seen = set()
         with open(pending_path) as pending:
             for line in pending:
                 words = line.split(maxsplit=1)
-                if words and ":" not in words[0] and words[0].startswith(f"floorplan/{level}/"):
+                if not words or ":" in words[0] or not words[0].startswith(self.prefix):
+                    continue
+                if "/" not in words[0][len(self.prefix):]:
                     self.pending[words[0]] = words[1].strip() if len(words) > 1 else ""
 
     def check(self, name, passed, detail):
-        key = f"floorplan/{self.level}/{name.replace(' ', '_')}"
+        key = f"{self.prefix}{name.replace(' ', '_')}"
         self.seen.add(key)
         if key in self.pending and passed:
             print(f"FAIL {name}: {detail}; it passes, so its row {key} must leave the pending file")
@@ -308,10 +311,11 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", help="a stage after detailed placement, such as final, whose misses are listed apart")
     arguments = parser.parse_args()
 
     level = arguments.level
-    report = Report(level, arguments.pending)
+    report = Report(level, arguments.pending, arguments.stage)
     settings = read_settings(arguments.settings)
     lef = read_lef(arguments.lef)
     floorplan = read_def(arguments.floorplan)
