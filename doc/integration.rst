@@ -100,15 +100,15 @@ the block's registers behind the ports.
    * - core clock, block pin to any register or macro
      - 600 ps
      - about 500 ps
-     - from the clock-tree runs
+     - 230 to 433 ps at SS (run top_route_1)
    * - core clock skew across the block
      - 100 ps
      -
-     - from the clock-tree runs
+     - 203 ps at SS, open (run top_route_1)
    * - shift clocks, ``test_clk`` to any register
      - 710 ps
      - 620 to 700 ps
-     - from the clock-tree runs
+     - 922 ps at SS, open (run top_route_1)
 
 
 Port timing
@@ -203,22 +203,25 @@ for the top and 0.3% inside a slice.
      - Measured
    * - die
      - 450 x 225 um
-     - 381.83 x 194.13 um (run top_place_1)
+     - 381.83 x 239.49 um (run top_route_1)
    * - bumps
      - 8 x 4, 16 VDD
-     - 8 x 4, 16 VDD, 12 of them over the macro columns (``flow/alioth_pa.bumps.toml``)
+     - 8 x 5, 20 VDD, 12 of them over the macro columns (``flow/alioth_pa.bumps.toml``)
    * - power, small-triangle list stream at full rate
      - about 110 mW, 83 mW of it SRAM
-     - 147 mW with every net toggling in 20% of cycles, not yet the workload's activity (run power_grid_1, estimate)
+     - 190.4 mW, 178.3 mW of it the slices and SRAMs (run top_route_1)
    * - power, scan shift with 50% data toggling
      - below the functional figure, SRAM figures included
-     - from the IR runs
+     - 169.1 mW, each slice counted at its functional 37.6 mW (run top_route_1)
    * - power per VDD bump, functional
      - about 7 mW
-     - from the IR runs
-   * - worst static IR drop, top and slice
+     - 9.5 mW over 20 VDD bumps (run top_route_1)
+   * - worst static IR drop, top and slice, functional
      - within 2.1% and 0.3%
-     - 3.21% and 0.75% on VDD (run power_grid_1, estimate)
+     - 2.82% and 0.21% on VDD (runs top_route_1 and slice_route_4)
+   * - worst static IR drop, top and slice, shift
+     - within 2.1% and 0.3%
+     - 2.74% and 0.10% on VDD (runs top_route_1 and slice_route_4)
 
 The SRAM power is taken from fixed figures per macro (3.0 mW for a 64x256,
 1.5 mW for a 256x64, 2.5 mW for a 256x128, each at 1 GHz) and added to every
@@ -228,12 +231,11 @@ instance in both workloads.
 Open items
 ==========
 
-* The clock figures and the scan-shift power wait for the top's clock tree,
-  which has not converged yet, and the power figures for the workload's
-  activity.
-* The first IR estimate misses both shares.
-* The slice outline and ``TILE_BANKS`` are set from the first synthesis, so
-  the die size and the bump map may still move by a few um.
-* The chain lengths are fixed only by the stitching after the first global
-  placement.
-* The block is not signed off until one sign-off run passes at every level.
+* The top misses its 2.1% share of static drop in both workloads, and the
+  clock skew and shift-clock insertion budgets; ``signoff/pending`` has the
+  figures.
+* The vertex and index ports reach the slices over wire alone, and sign-off
+  asks for a buffer at every switching port, so their place and budgets may
+  still change.
+* The block is not signed off until one sign-off run passes at every level;
+  the slice passes, the top does not yet.

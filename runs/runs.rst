@@ -4,7 +4,8 @@ Runs
 Each row is a run that decided something, with its record in this folder. Slack is in ps, from sign-off
 where the stage is "sign-off" and from the flow's own timing otherwise. WNS and TNS are setup at SS, hold
 WNS is the worst of SS and FF. Overflow is that of the repaired global routes, DRC the router's markers on
-the final database, and cell area excludes fillers and taps.
+the final database, and cell area excludes fillers and taps. Slack is that of the functional mode; the
+records give the test modes.
 
 ======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========
 Run                     Level      Stage                     WNS     TNS      Hold WNS  Overflow  DRC  Cell area   Date
@@ -20,4 +21,5 @@ top_clock_tree_1        alioth_pa  clock tree (trial 3)      -210.5  -21485  -28
 top_clock_tree_2        alioth_pa  clock tree (core clock)   -51.6   -776    -7.5      n/a       n/a  8,005 um2   2026-12-20
 slice_route_4           pa_slice   sign-off (PASS)           +11.0   0        +6.4      0         0    1,745 um2   2026-12-20
 top_floorplan_2         alioth_pa  global route (arr. C)     +49.2   0        +5.4      1         n/a  8,300 um2   2026-12-20
+top_route_1             alioth_pa  sign-off (FAIL)           -81.7   -82      +7.1      1         0    8,300 um2   2026-12-21
 ======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========
