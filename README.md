@@ -16,14 +16,15 @@ slice of run *slice_route_4*. Both are drawn by `flow/picture.py`, cells and mac
 
 ## Targets and results
 
-Figures come from the runs named, built from commit 70f6589 (the layouts' inputs are the same at the commit that carries this table) unless another commit is given. Run
-records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figures.
+Figures come from the runs named, built from commit 70f6589, whose layout inputs are those of the
+commit that carries this table, unless another commit is given. Run records are in `runs/`, and
+`runs/signoff.csv` holds the recorded sign-off figures.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice_route_4 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed, 7 failed (equiv, rtl, ir, drc, slack, electrical, sdc) | top_route_1 |
-| primitives per 1,000 cycles, workload | at least 1000 | 1002 | top bench `+test=workload`, commit 9a67d63 |
+| primitives per 1,000 cycles, workload | at least 1000 | 1002 | top bench `+test=workload`, top_route_1 sign-off |
 | index to primitive latency | at most 10 cycles | 9 | slice bench `+test=latency`, slice_route_4 |
 | slice setup and hold at SS, TT, FF | at least 0 | +11.0 ps; +9.3, +9.7, +6.4 ps | slice_route_4, sign-off, every mode |
 | top setup in func at SS | at least 0 | -81.7 ps at one end, the scan input to an SI pin; +66.8 ps over every other end | top_route_1, sign-off |
@@ -51,7 +52,7 @@ records are in `runs/`, and `runs/signoff.csv` holds the recorded sign-off figur
 | mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 86.7 and 85% | sign-off mutants |
 | placed cells | about 110,000 | 51,838 at the top and 10,709 in each slice, 94,674 in all | top_route_1, slice_route_4 |
 
-Other throughput figures of the top bench (commit 9a67d63): strips 815, a mesh on about two tiles a
+Other throughput figures of the top bench (top_route_1 sign-off): strips 815, a mesh on about two tiles a
 primitive 951, a mesh with a quarter culled 799, and fresh tiles 419 primitives per 1,000 cycles. The
 strip is bounded by its one index word per vertex, and the fresh-tile frames by the output bandwidth
 of primitives that share no vertex.
@@ -77,8 +78,13 @@ Open, each with its figure in `signoff/pending`:
   by up to 221 ps. `vtxN_valid` also reaches a top register on phase 0, which misses setup by 1.74 ns
   against the 4 ns budget on phase N.
 - The scan input's path to its first flop misses setup in func by 81.7 ps at SS.
-- The top's equivalence and RTL checks find the slices' scan inputs rewired by the stitching.
+- The top's equivalence and RTL checks find the slices' scan inputs rewired by the stitching. The
+  sign-off command's `[[inserted]]` key takes top ports alone and refuses a slice pin, so these rows
+  are marked `tool:`, and the scan shift simulation of the final netlists, which flushes every chain
+  through those pins, stands in for them.
 - Static IR drop at the top is 2.82% against 2.1%: the M8 and M9 mesh needs more metal.
+- The power grid's via stacks from M6 to M9 break two rules, M7.W.2 and V6.S.1-2-3, with 4,445
+  markers in the windows that the DRC run drew.
 - Clock skew is over its budget at the top (190 and 203 ps) and in the slice (86 ps), where the
   SRAMs' early branches count, and the shift clocks reach the top's registers in 922 ps against 710.
 - Repair after routing gives the scan enable tree up to 47 loads a net against 24 at both levels.
