@@ -615,8 +615,9 @@ Power grid
 
 M1 and M2 carry the cell rails. M5 and M6 straps run in the slices and in the
 strip, and each slice brings its supply out as pins on M6. An M8 and M9 mesh
-covers the die and is joined down to the slices' M6 pins and to the strip's
-straps. Bumps sit on a 50 um pitch, alternating VDD and VSS, fed on M9, and
+covers the die, with M7 straps of 0.544 um under the M9 straps, which join it
+down to the slices' M6 pins and to the strip's straps; a stack of vias from M6
+straight to M9 breaks the kit's M7 width and V6 spacing rules. Bumps sit on a 50 um pitch, alternating VDD and VSS, fed on M9, and
 each bump is modelled as the feed points under its pad. The bump rows are
 placed so that VDD bumps sit over the macro columns, where the current is
 drawn.

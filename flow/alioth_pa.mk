@@ -38,6 +38,9 @@ export PDN_M6_PITCH = 4.32
 export PDN_MESH_PITCH = 11.11
 export PDN_MESH_WIDTH = 1.6
 export PDN_CUT_PITCH = 0.114
+# V6 cuts keep 45 nm between them
+export PDN_LOW_CUT_PITCH = 0.078
+export PDN_M7_WIDTH = 0.544
 export BUMP_PITCH = 50
 export BUMP_PAD = 16
 

@@ -31,7 +31,7 @@ commit that carries this table, unless another commit is given. Run records are 
 | top hold in func | at least 0 | +22.3, +15.2, +7.1 ps at SS, TT, FF | top_route_1, sign-off |
 | top setup and hold in shift and capture | at least 0 | -1.74 ns setup, one end; -221 ps hold, 222 ends | top_route_1, sign-off |
 | flat timing, func, every corner | at least 0 | setup -68.1 ps at the same one end, hold +8.4, +9.0, +6.5 ps | `make alioth_pa-flat`, top_route_1 |
-| routing markers, DRC, LVS | 0, 0, passes | slice 0, 0, passes; top 0, 4,445 markers in two rules, all in the power grid's via stacks; LVS passes | sign-off |
+| routing markers, DRC, LVS | 0, 0, passes | slice 0, 0, passes; top 0, 4,445 markers in two rules, all in the power grid's via stacks, LVS passes; with the grid's M7 straps the top's DRC passes | sign-off; the grid change in top_grid_1, `--only drc,grid,routing` |
 | ports with a buffer | every switching port | slice all; top misses the 1,172 stream ports | sign-off electrical |
 | core clock insertion from the block pin | at most 600 ps | 230 to 433 ps at SS | `make alioth_pa-clocks` on the routed top |
 | core clock insertion inside a slice | at most 350 ps | 148 to 234 ps at SS | `make pa_slice-clocks` on the routed slice |
@@ -83,8 +83,10 @@ Open, each with its figure in `signoff/pending`:
   are marked `tool:`, and the scan shift simulation of the final netlists, which flushes every chain
   through those pins, stands in for them.
 - Static IR drop at the top is 2.82% against 2.1%: the M8 and M9 mesh needs more metal.
-- The power grid's via stacks from M6 to M9 break two rules, M7.W.2 and V6.S.1-2-3, with 4,445
-  markers in the windows that the DRC run drew.
+- The power grid's via stacks from M6 to M9 broke two rules, M7.W.2 and V6.S.1-2-3, with 4,445
+  markers in run top_route_1. The grid now has M7 straps and passes DRC (run top_grid_1), but a whole
+  sign-off run of the top has not been made with it, and by the flow's own timing two register paths
+  then miss setup at SS by 2.7 and 1.8 ps.
 - Clock skew is over its budget at the top (190 and 203 ps) and in the slice (86 ps), where the
   SRAMs' early branches count, and the shift clocks reach the top's registers in 922 ps against 710.
 - Repair after routing gives the scan enable tree up to 47 loads a net against 24 at both levels.
