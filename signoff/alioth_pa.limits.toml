@@ -78,3 +78,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_prims_per_kcycle"
 min = 1000
+
+# outline at RTL freeze: four slices, three channels and the strip (381.83 x 239.49 um),
+# with about 3 um more height for a band of port buffers along the north edge
+[[goal]]
+figure = "die_area_um2"
+max = 93000

@@ -31,3 +31,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_latency_max_cycles"
 max = 10
+
+# outline at RTL freeze: six macros and their pin access bound it (85.05 x 143.37 um)
+[[goal]]
+figure = "die_area_um2"
+max = 12300
