@@ -18,6 +18,7 @@
     "rtl/top/pa_shift_clock_divider.sv",
     "rtl/top/pa_register_bridge.sv",
     "rtl/top/pa_register_file.sv",
+    "rtl/top/pa_vertex_handshake.sv",
     "rtl/top/pa_frame_control.sv",
     "rtl/top/pa_merge_fifo.sv",
     "rtl/top/pa_merge.sv",

@@ -167,6 +167,7 @@ module alioth_pa #(
   logic [3:0]        slice_reset_n;
   logic [3:0]        vertex_valid;
   logic [3:0]        vertex_ready;
+  logic [3:0]        vertex_accepted;
   logic [3:0]        slice_prim_valid;
   logic [3:0]        slice_prim_ready;
   logic [3:0][159:0] slice_prim_data;
@@ -324,8 +325,7 @@ module alioth_pa #(
     .axi_reset_request (axi_reset_request),
     .axi_reset_done    (axi_reset_done),
     .axi_hard_reset    (axi_hard_reset),
-    .vertex_valid      (vertex_valid),
-    .vertex_ready      (vertex_ready),
+    .vertex_accepted   (vertex_accepted),
     .flush_request     (flush_request),
     .slice_idle        (slice_idle),
     .merge_idle        (merge_idle),
@@ -340,6 +340,40 @@ module alioth_pa #(
     .flush_done        (flush_done),
     .flushing          (flushing),
     .busy              (busy)
+  );
+
+  // each slice's vertex handshake is sampled on that slice's own clock, beside the slice, so that in the
+  // test modes the port and its register share a phase and the frame control takes it a phase later
+  pa_vertex_handshake u_vertex_handshake0 (
+    .clk             (slice_clk[0]),
+    .reset_n         (core_reset_n),
+    .vertex_valid    (vertex_valid[0]),
+    .vertex_ready    (vertex_ready[0]),
+    .vertex_accepted (vertex_accepted[0])
+  );
+
+  pa_vertex_handshake u_vertex_handshake1 (
+    .clk             (slice_clk[1]),
+    .reset_n         (core_reset_n),
+    .vertex_valid    (vertex_valid[1]),
+    .vertex_ready    (vertex_ready[1]),
+    .vertex_accepted (vertex_accepted[1])
+  );
+
+  pa_vertex_handshake u_vertex_handshake2 (
+    .clk             (slice_clk[2]),
+    .reset_n         (core_reset_n),
+    .vertex_valid    (vertex_valid[2]),
+    .vertex_ready    (vertex_ready[2]),
+    .vertex_accepted (vertex_accepted[2])
+  );
+
+  pa_vertex_handshake u_vertex_handshake3 (
+    .clk             (slice_clk[3]),
+    .reset_n         (core_reset_n),
+    .vertex_valid    (vertex_valid[3]),
+    .vertex_ready    (vertex_ready[3]),
+    .vertex_accepted (vertex_accepted[3])
   );
 
   // register port

@@ -9,8 +9,7 @@ module pa_frame_control (
   input  logic       axi_reset_done,
   output logic       axi_hard_reset,
 
-  input  logic [3:0] vertex_valid,
-  input  logic [3:0] vertex_ready,
+  input  logic [3:0] vertex_accepted,
   input  logic       flush_request,
   input  logic [3:0] slice_idle,
   input  logic       merge_idle,
@@ -49,17 +48,6 @@ module pa_frame_control (
   // reset copies placed beside each slice
   always_ff @(posedge clk) begin
     slice_reset_n <= {4{core_reset_n}};
-  end
-
-  // busy from the first vertex accepted at any slice port
-  logic [3:0] vertex_accepted;
-
-  always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      vertex_accepted <= 4'b0000;
-    end else begin
-      vertex_accepted <= vertex_valid & vertex_ready;
-    end
   end
 
   // flush sequence
