@@ -339,3 +339,6 @@ signoff: signoff-build
 	done; \
 	printf '%s' "$$summary"; \
 	exit $$status
+
+# hand-off views and their check
+include flow/handoff.mk

@@ -23,4 +23,5 @@ slice_route_4           pa_slice   sign-off (PASS)           +11.0   0        +6
 top_floorplan_2         alioth_pa  global route (arr. C)     +49.2   0        +5.4      1         n/a  8,300 um2   2026-12-20
 top_route_1             alioth_pa  sign-off (FAIL)           -81.7   -82      +7.1      1         0    8,300 um2   2026-12-21
 top_grid_1              alioth_pa  final database (trial)    -145.8  -150     +5.4      0         0    8,384 um2   2026-12-21
+handoff_1               both       hand-off views            -77.0   -77      +6.6      n/a       0    8,347 um2   2026-12-21
 ======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========
