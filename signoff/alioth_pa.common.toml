@@ -56,10 +56,10 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched, with lockup latches between the slices, after the first placement"
+reason = "the flops are swapped for scan flops after the floorplan and stitched, with lockup latches between the slices, after the first placement. The stitching feeds the slices' scan inputs, which the synthesized netlist ties low, from the top's chains and the latches. The slice's own equivalence and RTL proofs, with scan_en at 0, show that these inputs reach none of its registers and no output but scan_out (run slice_route_4), so they are held low here as in the synthesized netlist"
 
 [[allow]]
 what = "constant_output"
