@@ -212,3 +212,59 @@ assembling buffers on separate macros, the ``fakeram`` read of 218 ps
 clock entries by mode, the clock insertion estimates (about 200 ps at the top,
 300 ps in a slice, 620 to 700 ps for the shift clocks), the pin counts on the
 north and south edges, and the strip's macros and cells in about 45 um.
+
+
+Changes after the first full pass
+=================================
+
+The first whole sign-off of the routed top (run top_route_1) led to the
+changes in *Alioth-PA plan* on the outline, the stream ports, phase ownership
+and clock balance. Those changes were checked in the same way, against the
+requirements and the changed plan alone, which gave rows CR1 to CR4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR1
+     - A register's shift insertion is the delay from ``test_clk`` through
+       the divider to its multiplexer, plus its functional insertion, less
+       the delay from ``clk`` to the same multiplexer. With ``clk`` at the
+       south centre and ``test_clk`` on the west edge, at least 285 um of
+       wire lie ahead of the multiplexers on one of them, and the first
+       routed top gave 922 ps against 710 ps.
+     - high
+     - CR1_FIX
+     - CR1_COVER
+   * - CR2
+     - Six macros fix the slice at 142.6 um by 2 x 33.25 um plus the
+       channel. With 1,321 um2 of cells, 50% needs a channel of about
+       17.8 um, and the 18 um channel that tapped rows need gives 49.5% at
+       most.
+     - high
+     - CR2_FIX
+     - CR2_COVER
+   * - CR3
+     - If the top learned of vertex acceptance from a registered slice
+       output, the busy flag would rise two cycles later, and a TILE write
+       one or two cycles after a frame's first vertex would take effect
+       instead of being ignored with WRITE_IGNORED.
+     - medium
+     - Each slice's handshake is sampled in ``pa_vertex_handshake``,
+       clocked by that slice's own multiplexer output and placed beside the
+       slice. It runs on ``clk`` in func and on phase *i* in the test
+       modes, and the frame control reads its output a phase later.
+     - CR3_COVER
+   * - CR4
+     - Slice 3's ports were timed on phase 3, whose only sink at the top was
+       the slice's clock pin, so the constraints counted from the ideal edge
+       while sign-off counted 346 ps later, and 222 to 297 hold ends missed
+       by up to 221 ps.
+     - medium
+     - CR4_FIX
+     - CR4_COVER

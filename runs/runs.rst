@@ -17,8 +17,8 @@ slice_route_2           pa_slice   sign-off                  +34.0   0        +6
 slice_route_3           pa_slice   sign-off                  +17.5   0        +7.0      2         0    1,731 um2   2026-12-20
 top_place_1             alioth_pa  detailed placement        +37.4   0        n/a       n/a       n/a  7,615 um2   2026-12-20
 power_grid_1            both       IR estimate               n/a     n/a      n/a       n/a       n/a  7,615 um2   2026-12-20
-top_clock_tree_1        alioth_pa  clock tree (trial 3)      -210.5  -21485   -283.8   n/a       n/a  8,067 um2   2026-12-20
-top_clock_tree_2        alioth_pa  clock tree (core clock)   -51.6   -776    -7.5      n/a       n/a  8,005 um2   2026-12-20
+top_clock_tree_1        alioth_pa  clock tree (trial 3)      -210.5  -21485   -283.8    n/a       n/a  8,067 um2   2026-12-20
+top_clock_tree_2        alioth_pa  clock tree (core clock)   -51.6   -776     -7.5      n/a       n/a  8,005 um2   2026-12-20
 slice_route_4           pa_slice   sign-off (PASS)           +11.0   0        +6.4      0         0    1,745 um2   2026-12-20
 top_floorplan_2         alioth_pa  global route (arr. C)     +49.2   0        +5.4      1         n/a  8,300 um2   2026-12-20
 top_route_1             alioth_pa  sign-off (FAIL)           -81.7   -82      +7.1      1         0    8,300 um2   2026-12-21
