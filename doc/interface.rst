@@ -826,6 +826,14 @@ The port uses a four-phase handshake on ``reg_clk``:
 
 Each acknowledged access takes effect exactly once.
 
+The core performs an access in the ``clk`` cycle that begins at the second
+rising edge of ``clk`` after the rising edge of ``reg_clk`` that takes the
+request. When the core is out of reset and ``csr_req`` and ``csr_ack`` have
+both been low for at least four ``reg_clk`` cycles, the request is taken at
+the first rising edge of ``reg_clk`` at which ``csr_req`` is high. A ``clk``
+edge within a setup time of that ``reg_clk`` edge may or may not be counted,
+so the access can come one cycle later.
+
 
 Frames
 ======

@@ -1444,6 +1444,144 @@ module alioth_pa_tb;
     run_case("workload", 1'b0, 1'b0, 1'b0);
   endtask
 
+  // configuration writes around a frame's first vertex. The core performs an access in the clk cycle
+  // that starts at the second clk edge after the reg_clk edge that takes the request, so both that
+  // cycle and the vertex's acceptance cycle are found at the ports.
+  localparam int FIRST_VERTEX_DELAYS = 10;
+  localparam int FIRST_VERTEX_LEAST = -2;
+  localparam int FIRST_VERTEX_MOST = 3;
+
+  bit     request_watch = 1'b0;
+  bit     request_taken = 1'b0;
+  int     edges_after_take = 0;
+  longint perform_cycle = -1;
+  int     first_vertex_taken [int];
+  int     first_vertex_ignored [int];
+
+  always @(posedge reg_clk) begin
+    if (request_watch && !request_taken && csr_req) begin
+      request_taken = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (request_taken && perform_cycle < 0) begin
+      edges_after_take++;
+      if (edges_after_take == 2) begin
+        perform_cycle = cycle;
+      end
+    end
+  end
+
+  task automatic load_single_vertex(input int slice);
+    slice_port[0].vertex_source.load("tests/cases/workload/f0/vtx0.hex", slice == 0 ? 1 : 0);
+    slice_port[1].vertex_source.load("tests/cases/workload/f0/vtx1.hex", slice == 1 ? 1 : 0);
+    slice_port[2].vertex_source.load("tests/cases/workload/f0/vtx2.hex", slice == 2 ? 1 : 0);
+    slice_port[3].vertex_source.load("tests/cases/workload/f0/vtx3.hex", slice == 3 ? 1 : 0);
+    slice_port[0].index_source.load("", 0);
+    slice_port[1].index_source.load("", 0);
+    slice_port[2].index_source.load("", 0);
+    slice_port[3].index_source.load("", 0);
+  endtask
+
+  task automatic write_around_first_vertex(input int slice, input int delay);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    logic [31:0] status;
+    longint accepted_cycle;
+    int offset;
+    int waited;
+    bit write_done;
+
+    // a core reset ends the previous frame
+    core_reset(RESET_SHORTEST);
+    old_value = 32'((slice + delay) % 3 + 1);
+    new_value = old_value ^ 32'h3;
+    host.write(ADDRESS_TILE, old_value);
+    expect_register(ADDRESS_TILE, old_value);
+    expect_register(ADDRESS_STATUS, 32'h0);
+    load_single_vertex(slice);
+    waited = 0;
+    while (!vtx_ready[slice] && waited < STALL_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // write with the port idle, and the vertex a chosen number of cycles after the request
+    repeat (4) @(posedge reg_clk);
+    request_taken = 1'b0;
+    edges_after_take = 0;
+    perform_cycle = -1;
+    request_watch = 1'b1;
+    write_done = 1'b0;
+    fork
+      begin
+        host.write(ADDRESS_TILE, new_value);
+        write_done = 1'b1;
+      end
+    join_none
+    do begin
+      @(posedge clk);
+    end while (!csr_req);
+    wait_core_cycles(delay);
+    source_enable <= #(drive_delay) 1'b1;
+    waited = 0;
+    while ((!write_done || vertices_accepted[slice] == 0) && waited < STALL_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    source_enable <= #(drive_delay) 1'b0;
+    request_watch = 1'b0;
+    if (!write_done || vertices_accepted[slice] == 0 || perform_cycle < 0) begin
+      fail($sformatf("slice %0d: write or first vertex not done around the first vertex", slice));
+      return;
+    end
+
+    // outcome by read-back and by STATUS
+    accepted_cycle = longint'(vertex_last_accept[slice]) - 1;
+    offset = int'(perform_cycle - accepted_cycle);
+    host.read(ADDRESS_TILE, value);
+    host.read(ADDRESS_STATUS, status);
+    if (offset < 0) begin
+      if (value !== new_value || status !== STATUS_BUSY) begin
+        fail($sformatf("slice %0d: TILE write in cycle %0d of the first vertex reads TILE %0d and STATUS 0x%02x, expected %0d and 0x%02x",
+                       slice, offset, value, status, new_value, STATUS_BUSY));
+      end
+    end else if (value !== old_value || status !== (STATUS_BUSY | STATUS_WRITE_IGNORED)) begin
+      fail($sformatf("slice %0d: TILE write in cycle %0d of the first vertex reads TILE %0d and STATUS 0x%02x, expected %0d and 0x%02x",
+                     slice, offset, value, status, old_value, STATUS_BUSY | STATUS_WRITE_IGNORED));
+    end
+    if (value === new_value) begin
+      first_vertex_taken[offset] = first_vertex_taken.exists(offset) ? first_vertex_taken[offset] + 1 : 1;
+    end else begin
+      first_vertex_ignored[offset] = first_vertex_ignored.exists(offset) ? first_vertex_ignored[offset] + 1 : 1;
+    end
+  endtask
+
+  task automatic writes_around_first_vertex();
+    int reached;
+    for (int slice = 0; slice < 4; slice++) begin
+      first_vertex_taken.delete();
+      first_vertex_ignored.delete();
+      for (int delay = 0; delay < FIRST_VERTEX_DELAYS; delay++) begin
+        write_around_first_vertex(slice, delay);
+      end
+      for (int offset = FIRST_VERTEX_LEAST; offset <= FIRST_VERTEX_MOST; offset++) begin
+        reached = (first_vertex_taken.exists(offset) ? first_vertex_taken[offset] : 0)
+                + (first_vertex_ignored.exists(offset) ? first_vertex_ignored[offset] : 0);
+        if (reached == 0) begin
+          fail($sformatf("slice %0d: no TILE write performed %0d cycles from the first vertex", slice, offset));
+        end
+        $display("slice %0d, TILE write performed at cycle %0d of the first vertex: %0d taken, %0d ignored", slice,
+                 offset, first_vertex_taken.exists(offset) ? first_vertex_taken[offset] : 0,
+                 first_vertex_ignored.exists(offset) ? first_vertex_ignored[offset] : 0);
+      end
+    end
+    core_reset(RESET_SHORTEST);
+    reset_shadow();
+  endtask
+
   // status polling across a core reset
   bit  polling = 1'b0;
   int  polls_before = 0;
@@ -1479,6 +1617,7 @@ module alioth_pa_tb;
     bit stopped_full;
 
     power_on(1'b0);
+    writes_around_first_vertex();
     directory = "tests/cases/workload/f0";
 
     // register domain alone
