@@ -262,6 +262,25 @@ report_figures $figures clock_tree
 # holds it at 1 and capture at 0, and the shift clock's hold check is that of the core clock
 unset_case_analysis [get_ports scan_en]
 
+# the scan enable tree, which the stitching built to SCAN_ENABLE_FANOUT, is held through the repairs and
+# released after them, since repair would merge its leaves into nets of twice that fanout
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend enable_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set held_enable_nets {}
+foreach net $enable_nets {
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_enable_nets $net
+  }
+}
+
 set before [llength [$block getInsts]]
 # scan_mode is held at 0 here, and the repair leaves a constant net as it is, though it reaches every clock
 # multiplexer and slice across the die; it is freed for this repair alone
@@ -276,6 +295,9 @@ set after_setup [llength [$block getInsts]]
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 set after_hold [llength [$block getInsts]]
+foreach net $held_enable_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 check_placement -verbose
 

@@ -26,6 +26,25 @@ report_figures $figures global_route
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 global_route -start_incremental
+
+# the scan enable tree is held through the repairs, as at the clock tree, and released after them
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+  foreach iterm [[lindex $enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend enable_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set held_enable_nets {}
+foreach net $enable_nets {
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held_enable_nets $net
+  }
+}
+
 # scan_mode is held at 0 here, and the repair leaves a constant net as it is, though it reaches every clock
 # multiplexer and slice across the die; it is freed for this repair alone
 unset_case_analysis [get_ports scan_mode]
@@ -40,6 +59,9 @@ if {[sta::worst_slack_cmd max] < 0} {
 
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+foreach net $held_enable_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose

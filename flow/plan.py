@@ -162,18 +162,25 @@ def plan_slice(arguments):
         slots[name] = (int(found.group(1)), int(found.group(2)))
     macro_width, macro_height = lef[blocks[0][0]]["size"]
     rows = len({row for row, _ in slots.values()})
-    stack_height = rows * macro_height
     columns_width = 2 * macro_width
 
+    # stacked rows stand MACRO_ROW_GAP apart: the lowest pin of an SRAM lies 48 nm above its edge, and
+    # against the SRAM below the router finds no access to it but through the SRAM's own supply strap;
+    # each origin lies on the M4 pitch in y, so that the pins, which repeat at that pitch, are on tracks
+    row_gap = number("MACRO_ROW_GAP")
+    stack_height = rows * macro_height + (rows - 1) * row_gap
+    gap_area = (rows - 1) * row_gap * columns_width
+
     # the channel takes the area up to its planned width and the assembler band along the south
-    # edge the rest; rows narrower than CHANNEL_MIN get no taps, so the channel never goes below it
+    # edge the rest, never narrower than CHANNEL_MIN. The gaps between stacked rows count as free
+    # area, though no row fits in them
     tap_width, tap_height = lef[setting("TAP_CELL")]["size"]
     utilization = number("CORE_UTILIZATION") / 100
     halo = number("MACRO_HALO")
     distance = number("TAP_DISTANCE")
     taps = 0.0
     for _ in range(4):
-        free_area = (cell_area + taps) / utilization
+        free_area = (cell_area + taps) / utilization - gap_area
         channel = max(number("CHANNEL_MIN"), min(number("CHANNEL_WIDTH"), free_area / stack_height))
         band = max(0.0, (free_area - channel * stack_height) / (columns_width + channel))
         channel_taps = 2 + max(0, math.ceil((channel - 2 * halo) / distance) - 1)
@@ -183,13 +190,8 @@ def plan_slice(arguments):
     # the rails on the outer rows stay inside the die
     width = snap_up(columns_width + channel, SITE_WIDTH)
     margin = number("CORE_MARGIN")
-
-    # stacked rows stand MACRO_ROW_GAP apart: the lowest pin of an SRAM lies 48 nm above its edge, and
-    # against the SRAM below the router finds no access to it but through the SRAM's own supply strap;
-    # each origin lies on the M4 pitch in y, so that the pins, which repeat at that pitch, are on tracks
-    row_gap = number("MACRO_ROW_GAP")
     pitch = TRACKS["M4"][1]
-    height = snap_up(band + stack_height + (rows - 1) * row_gap, ROW_HEIGHT)
+    height = snap_up(band + stack_height, ROW_HEIGHT)
     while True:
         origins = [snap_down(margin + height - macro_height, pitch)]
         for _ in range(rows - 1):
