@@ -555,6 +555,25 @@ the same *y*, with channels of at most 12 um between them (4 x 100 + 3 x 12 =
 run straight down to the slice pins. The channels hold little beyond the
 top's clock and reset wiring to the slices.
 
+Every stream port has a buffer under its pin, so that the port drives a
+cell's input and the slice pin is driven by a cell. The buffers stand in a
+band of standard-cell rows between the slices' 2 um halo and the core's north
+edge, which puts the slices 6.2 um below the die's edge and leaves 14 rows
+(3.78 um) for the band. A slice's 293 buffers (``BUFx4``, 0.378 um wide) fill
+about two of them over its 85 um, each within 1 um of its pin. The band is
+split into one placement region per slice at the middle of each channel. Each
+region holds the slice's port buffers, which are fixed from global placement
+on, and the slice's handshake register with the gate that drives it, which
+samples ``vtxI_valid`` and ``vtxI_ready`` beside their pins. The nets on
+both sides of a port buffer are kept from repair, since a repair buffer on
+them would be legalized into the strip and the wire would run down to the
+strip and back up to the slice. Any other cell is kept out of the band. A
+buffer that repair adds on a net of a handshake register joins the register's
+region, and detailed placement takes it out again. The repairs of the later
+stages do not yet take such buffers out. The band's rows are tapped like the
+strip's, and the grid's M1 and M2 rails and M5 and M6 straps cover them as
+they cover the strip.
+
 The top's logic and macros fill a strip along the south edge. The merge and
 the binner sit at the centre, the AXI master and its pins at the centre of the
 south edge, and each slice's merge FIFO and position buffer below that slice.
@@ -627,8 +646,8 @@ Measured outlines
 -----------------
 
 The outlines below are those of the layouts built by the flow. The slice
-comes from *Slice route, fourth run* and the top from *Top floorplan, memory
-placement*. The slice's cells fill the channel at its 18 um minimum, below
+comes from *Slice route, fourth run* and the top from *Top port band, first
+run*. The slice's cells fill the channel at its 18 um minimum, below
 which its rows would get no taps, so it starts under 52%. The SRAM rows of
 each column stand 1.104 um apart, which the router needs to reach the lowest
 pin of the upper SRAM, and each SRAM origin lies on the 0.048 um pitch of the
@@ -649,13 +668,15 @@ synthesis and before scan.
    * - slice utilization at the floorplan
      - 48.1%
    * - die
-     - 381.83 x 239.49 um
+     - 381.83 x 242.46 um
+   * - band of port buffers above the slices
+     - 3.78 um
    * - channel between slices
      - 10.42 um
    * - strip height
      - 92.88 um
    * - top utilization at the floorplan
-     - 22.0%
+     - 21.8%
 
 Budgets
 =======

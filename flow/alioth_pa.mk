@@ -4,7 +4,9 @@ export CORE_MARGIN = 0.27
 export SLICE_CHANNEL = 10
 export SLICE_CHANNEL_MAX = 12
 export SIDE_MARGIN = 5
-export NORTH_GAP = 3
+# the slices stand 6.2 um below the north edge: their 2 um halo, then a band of rows under the stream ports
+# for the ports' buffers
+export NORTH_GAP = 6.2
 export STRIP_MIN = 92
 export MEMORY_EDGE = 1
 export MEMORY_CHANNEL = 15
@@ -21,6 +23,8 @@ export WEST_END_WIDTH = 30
 export REGION_DENSITY = 0.5
 export WEST_END_CELLS = u_register_bridge.* u_register_file.* u_shift_clock_divider.* u_register_reset_sync.* u_register_reset_core_sync.* u_register_clock_mux.*
 export BELOW_SLICE_CELLS = u_merge.g_slice[INDEX].* u_position_intake.g_slice[INDEX].*
+export BAND_CELLS = u_vertex_handshakeINDEX.*
+export PORT_BUFFER_REACH = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -7,6 +7,8 @@ import sys
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.0
 SLICE_CHANNEL_MAX = 12.0
+# the slices' halo and the band of port buffers above them
+NORTH_GAP_MAX = 7.0
 CHAINS = 4
 CHAIN_BALANCE = 0.10
 TOP_LAYER = {"pa_slice": "M6", "alioth_pa": "M7"}
@@ -412,7 +414,8 @@ def main():
                      and all(blocks[name]["orient"] == "N" for name in slices),
                      f"bottoms {[round(box[1], 3) for box in boxes]}, orientations {[blocks[name]['orient'] for name in slices]}")
         north_gap = die[3] - boxes[0][3]
-        report.check("slices along the north edge", 0 < north_gap <= 5, f"{north_gap:.3f} um to the die edge")
+        report.check("slices along the north edge", 0 < north_gap <= NORTH_GAP_MAX,
+                     f"{north_gap:.3f} um to the die edge, at most {NORTH_GAP_MAX:.0f}")
 
         # stream ports above their slice
         wrong = []
@@ -422,10 +425,56 @@ def main():
                 wrong.append(name)
         report.check("stream ports above their slice", not wrong, f"{len(wrong)} off {wrong[:5]}")
 
-        # cells only in the strip below the slices
+        # a buffer under each stream port, in the band above the slices
+        band_bottom = max(box[3] for box in boxes) + halo
+        reach = float(settings["PORT_BUFFER_REACH"])
+        net_of = {(instance, cell_pin): net for net, entry in design["nets"].items()
+                  for instance, cell_pin in entry["connections"]}
+        stream_nets = set()
+        far = []
+        worst = 0.0
+        for name, pin in design["pins"].items():
+            if not re.match(r"(?:vtx|idx)\d+_", name):
+                continue
+            stream_nets.add(pin["net"])
+            loads = [(instance, cell_pin) for instance, cell_pin in design["nets"][pin["net"]]["connections"]
+                     if instance != "PIN"]
+            if len(loads) != 1 or not cells.get(loads[0][0], {}).get("master", "").startswith("BUF"):
+                far.append((name, "no buffer"))
+                continue
+            buffer = cells[loads[0][0]]
+            x0, y0, x1, y1 = placed_box(buffer, lef)
+            distance = abs((x0 + x1) / 2 - pin["x"]) + abs((y0 + y1) / 2 - pin["y"])
+            worst = max(worst, distance)
+            if distance > reach or y0 < band_bottom - 1e-3:
+                far.append((name, round(distance, 2)))
+            stream_nets.add(net_of.get((loads[0][0], "Y" if loads[0][1] == "A" else "A")))
+        report.check("stream port buffers", stream_nets and not far,
+                     f"{len(far)} of the stream ports without a buffer in the band within {reach:.0f} um {far[:5]}, "
+                     f"farthest {worst:.2f} um")
+
+        # cells only in the strip below the slices, and in the band above them the stream ports' buffers, the
+        # cells on their nets, each slice's handshake register, taps and fill
         strip_top = min(box[1] for box in boxes)
-        above = [name for name, component in cells.items() if placed_box(component, lef)[3] > strip_top + 1e-3]
-        report.check("cells in the strip", not above, f"{len(above)} cells above {strip_top:.3f} um {above[:3]}")
+        on_stream = {instance for net in stream_nets for instance, _ in design["nets"].get(net, {"connections": []})["connections"]}
+        members = [pattern.replace("INDEX", r"\d+").replace(".", r"\.").replace("*", ".*")
+                   for pattern in settings["BAND_CELLS"].split()]
+        above = []
+        stray = []
+        for name, component in cells.items():
+            if component["status"] is None:
+                continue
+            x0, y0, x1, y1 = placed_box(component, lef)
+            if y1 <= strip_top + 1e-3:
+                continue
+            if y0 < band_bottom - 1e-3:
+                above.append(name)
+            elif not (name in on_stream or component["master"].startswith(("TAPCELL", "FILLER", "DECAP"))
+                      or any(re.fullmatch(pattern, name.replace("\\", "")) for pattern in members)):
+                stray.append(name)
+        report.check("cells in the strip", not above,
+                     f"{len(above)} cells between {strip_top:.3f} um and the band at {band_bottom:.3f} um {above[:3]}")
+        report.check("cells in the band", not stray, f"{len(stray)} cells in the band that it does not hold {stray[:5]}")
 
         # memories turned with their pins to the logic: lying ones up, upright ones toward the centre
         wrong = []

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/figures.tcl
+source [file dirname [info script]]/band.tcl
 read_db $::env(RESULTS_DIR)/3_3_detail_place.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -20,9 +21,8 @@ file delete $figures
 set before_ports [llength [$block getInsts]]
 buffer_ports -inputs -outputs
 
-# buffer_ports passes over inputs under case analysis and the stream inputs, which keep their wire to the
-# slices; every other input that switches gets a buffer beside its pin. A stream input that also reaches
-# the strip gets a buffer there for those loads alone
+# buffer_ports passes over inputs under case analysis and the stream ports, whose buffers stand in the band
+# above the slices since global placement; every other input that switches gets a buffer beside its pin
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -41,15 +41,7 @@ foreach port [all_inputs] {
     }
   }
   set clean [regsub -all {[^A-Za-z0-9]} $name _]
-  if {[$net isDoNotTouch]} {
-    if {[llength $cell_loads]} {
-      $net setDoNotTouch 0
-      insert_buffer -load_pins $cell_loads -buffer_cell $::env(PORT_BUFFER) -buffer_name port_buffer_$clean \
-        -net_name port_net_$clean
-      $net setDoNotTouch 1
-    }
-    continue
-  }
+  if {[$net isDoNotTouch]} continue
   if {[llength $cell_loads] == 1} {
     set only [get_property [[lindex $cell_loads 0] instance] ref_name]
     if {[regexp {^(BUF|HB)} $only]} continue
@@ -298,6 +290,7 @@ set after_hold [llength [$block getInsts]]
 foreach net $held_enable_nets {
   $net setDoNotTouch 0
 }
+clear_band
 detailed_placement
 check_placement -verbose
 

@@ -5,6 +5,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+source [file dirname [info script]]/band.tcl
+
+clear_band
 detailed_placement
 
 # a level that sets PLACE_SETUP_MARGIN repairs setup on the placement's wire estimates before the tree,
@@ -17,6 +20,7 @@ if {[info exists ::env(PLACE_SETUP_MARGIN)]} {
   repair_design
   repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
   unset_dont_touch $enable_nets
+  clear_band
   detailed_placement
 }
 optimize_mirroring

@@ -20,11 +20,13 @@ source $::env(RESULTS_DIR)/floorplan_plan.tcl
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_area -site $::env(PLACE_SITE)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# rows up to row_top alone, which at the top keeps them to the strip below the slices
+# rows up to row_top and from band_bottom, which at the top keeps them to the strip below the slices and
+# to the band of port buffers above them
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMax] > $row_top * $dbu} {
+  set box [$row getBBox]
+  if {[$box yMax] > round($row_top * $dbu) && [$box yMin] < round($band_bottom * $dbu)} {
     odb::dbRow_destroy $row
   }
 }
@@ -52,6 +54,21 @@ foreach {name patterns box} $regions {
     }
   }
   puts "region $name: $members instances"
+}
+
+# a register in the band takes along the gate that drives its D pin, which reads the stream ports there
+foreach region [$block getRegions] {
+  if {![string match band_* [$region getName]]} continue
+  foreach inst [$region getRegionInsts] {
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    foreach iterm [[$data getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getRegion] eq "NULL"} {
+        $region addInst [$iterm getInst]
+        puts "region [$region getName]: [[$iterm getInst] getName] drives [$inst getName]"
+      }
+    }
+  }
 }
 
 # rows, halos and taps

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/figures.tcl
+source [file dirname [info script]]/band.tcl
 read_db $::env(RESULTS_DIR)/4_1_clock_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -62,6 +63,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIO
 foreach net $held_enable_nets {
   $net setDoNotTouch 0
 }
+clear_band
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose

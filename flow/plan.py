@@ -125,7 +125,7 @@ def spread(names, layer, low, high, edge_coordinate, vertical):
 
 def write_plan(path, plan):
     with open(path, "w") as out:
-        for key in ("die_width", "die_height", "row_top"):
+        for key in ("die_width", "die_height", "row_top", "band_bottom"):
             out.write(f"set {key} {plan[key]:.3f}\n")
         out.write(f"set core_area {{{' '.join(f'{value:.3f}' for value in plan['core'])}}}\n")
         out.write("set macro_places {\n")
@@ -235,7 +235,7 @@ def plan_slice(arguments):
         raise SystemExit(f"ports without a place: {' '.join(missing)}")
 
     write_plan(arguments.plan, {"die_width": width, "die_height": die_height, "row_top": die_height,
-                                "core": core, "macros": macros, "pins": pins})
+                                "band_bottom": die_height, "core": core, "macros": macros, "pins": pins})
     write_figures(arguments.figures, {
         "cell_area_um2": cell_area, "tap_area_estimate_um2": taps, "outline_width_um": width,
         "outline_height_um": die_height, "channel_um": width - columns_width, "band_um": origins[-1] - margin,
@@ -390,11 +390,24 @@ def plan_top(arguments):
         bottom = top - region_height(patterns, span[1] - span[0])
         regions.append((f"below_slice{index}", patterns, (span[0], bottom, span[1], top)))
 
+    # the band: rows from the slices' halo up to the core's top edge, which hold a buffer under each stream
+    # port. It is split over the slices at the middle of each channel, and each part is closed to all but
+    # its slice's handshake register, which samples two of these ports
+    band_bottom = margin + snap_up(strip + slice_height + halo - margin, ROW_HEIGHT)
+    if height - margin - band_bottom < 2 * ROW_HEIGHT:
+        raise SystemExit("the north gap leaves no rows above the slices' halo")
+    for index in range(len(slices)):
+        left = 0.0 if index == 0 else snap_down(side + index * pitch - channel / 2, SITE_WIDTH)
+        right = width if index == len(slices) - 1 else snap_down(side + (index + 1) * pitch - channel / 2, SITE_WIDTH)
+        patterns = [pattern.replace("INDEX", str(index)) for pattern in setting("BAND_CELLS").split()]
+        regions.append((f"band_slice{index}", patterns, (left, band_bottom, right, height - margin)))
+
     write_plan(arguments.plan, {"die_width": width, "die_height": height, "row_top": strip,
-                                "core": core, "macros": macros, "pins": pins, "regions": regions})
+                                "band_bottom": band_bottom, "core": core, "macros": macros, "pins": pins,
+                                "regions": regions})
     write_figures(arguments.figures, {
         "cell_area_um2": cell_area, "die_width_um": width, "die_height_um": height,
-        "strip_um": strip, "slice_channel_um": channel,
+        "strip_um": strip, "slice_channel_um": channel, "band_um": height - margin - band_bottom,
         "planned_utilization_pct": 100 * (cell_area + taps) / (width * (strip - margin) - macro_area)})
 
 
