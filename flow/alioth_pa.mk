@@ -38,8 +38,10 @@ export SCAN_ENABLE_FANOUT = 24
 # power grid
 export PDN_M5_PITCH = 4.32
 export PDN_M6_PITCH = 4.32
-# the mesh pitch is 50 / 4.5 um, so that a pad of either net lies over two of its straps
+# the mesh pitch is 50 / 4.5 um. M9 takes half of it, so that every pad of either net lies over two or
+# three of its straps: at the full pitch the pads of every other row of the checkerboard met only one
 export PDN_MESH_PITCH = 11.11
+export PDN_M9_PITCH = 5.555
 export PDN_MESH_WIDTH = 1.6
 export PDN_CUT_PITCH = 0.114
 # V6 cuts keep 45 nm between them

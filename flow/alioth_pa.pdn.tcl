@@ -1,9 +1,9 @@
 set cut_pitch [list $::env(PDN_CUT_PITCH) $::env(PDN_CUT_PITCH)]
 set low_cut_pitch [list $::env(PDN_LOW_CUT_PITCH) $::env(PDN_LOW_CUT_PITCH)]
 
-# rails and M5/M6 straps in the strip, an M8/M9 mesh over the die for the bumps, and M7 straps under the
-# M9 ones. A stack of vias from M6 straight to M9 left M7 landing pads wider than M7 may be drawn across,
-# and V6 cuts closer than their spacing rule
+# rails and M5/M6 straps in the strip, an M8/M9 mesh over the die for the bumps, and M7 straps under
+# every other M9 strap. A stack of vias from M6 straight to M9 left M7 landing pads wider than M7 may be
+# drawn across, and V6 cuts closer than their spacing rule
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -13,8 +13,8 @@ add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing [expr {
   -pitch $::env(PDN_MESH_PITCH) -offset 1
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_MESH_WIDTH) -spacing [expr {$::env(PDN_MESH_PITCH) / 2.0 - $::env(PDN_MESH_WIDTH)}] \
   -pitch $::env(PDN_MESH_PITCH) -offset 1
-add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) -spacing [expr {$::env(PDN_MESH_PITCH) / 2.0 - $::env(PDN_MESH_WIDTH)}] \
-  -pitch $::env(PDN_MESH_PITCH) -offset 1
+add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) -spacing [expr {$::env(PDN_M9_PITCH) / 2.0 - $::env(PDN_MESH_WIDTH)}] \
+  -pitch $::env(PDN_M9_PITCH) -offset 1
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
