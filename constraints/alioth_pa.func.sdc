@@ -26,8 +26,7 @@ source [file join [file dirname [info script]] alioth_pa.common.sdc]
 source /opt/signoff/sdc.tcl
 
 # vertex and index streams, wired straight to the slices. The slices' input registers are balanced to the
-# top's core registers and the top has no register on a slice's clock, so the streams count from the core
-# clock's mean arrival.
+# top's core registers, so the streams count from the core clock's mean arrival.
 set outside [at_mean_arrival clk_core]
 foreach slice {0 1 2 3} {
   set stream_inputs [get_ports [list vtx${slice}_valid vtx${slice}_data* vtx${slice}_last idx${slice}_valid idx${slice}_data*]]

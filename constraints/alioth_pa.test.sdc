@@ -19,7 +19,8 @@ source /opt/signoff/sdc.tcl
 
 # every port is timed with 4 ns each way against the phase of the registers behind it
 
-# scan chains, which enter at the top's phase 0 registers and leave from slice 3
+# scan chains, which enter at the top's phase 0 core registers and leave from slice 3. The scan outputs
+# count from phase 3 at the top, where slice 3's handshake register is its only register
 set outside [at_mean_arrival shift_clk0_core]
 set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
@@ -27,7 +28,9 @@ set outside [at_mean_arrival shift_clk3_slice3]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
-# vertex and index streams
+# vertex and index streams, each on its slice's phase. The multiplexer output of every slice also clocks
+# that slice's handshake register, which the tree balances to the slice's registers, and the lockup latches
+# ahead of the next slice, so the mean arrival counts these and leaves the hardened slice out
 foreach slice {0 1 2 3} {
   set outside [at_mean_arrival shift_clk${slice}_slice$slice]
   set stream_inputs [get_ports [list vtx${slice}_valid vtx${slice}_data* vtx${slice}_last idx${slice}_valid idx${slice}_data*]]

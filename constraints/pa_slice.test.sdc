@@ -20,9 +20,16 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # phases, down to 2.5 ns, hold whichever slices they join
 set inside 350
 set outside_budget [expr {$period - $setup_margin - $inside}]
-set functional_inputs [get_ports {rst_n vtx_valid vtx_data[*] vtx_last idx_valid idx_data[*] prim_ready pos_ready cfg_cull_back cfg_front_ccw cfg_tile_shift[*]}]
 set functional_outputs [get_ports {vtx_ready idx_ready prim_valid prim_data[*] pos_valid pos_data[*] pos_last status_idle}]
-set_input_delay {*}$outside -max $outside_budget $functional_inputs
-set_input_delay {*}$outside -min 0 $functional_inputs
 set_output_delay {*}$outside -max $outside_budget $functional_outputs
 set_output_delay {*}$outside -min 0 $functional_outputs
+
+# the vertex and index streams reach the block's pins over wire alone on every phase, as in func, so they
+# keep the same 25 ps of hold inside the slice
+set stream_inputs [get_ports {vtx_valid vtx_data[*] vtx_last idx_valid idx_data[*]}]
+set_input_delay {*}$outside -max $outside_budget $stream_inputs
+set_input_delay {*}$outside -min -25 $stream_inputs
+
+set top_inputs [get_ports {rst_n prim_ready pos_ready cfg_cull_back cfg_front_ccw cfg_tile_shift[*]}]
+set_input_delay {*}$outside -max $outside_budget $top_inputs
+set_input_delay {*}$outside -min 0 $top_inputs

@@ -34,6 +34,8 @@ export SCAN_NOT_LAST = *sync.stage1*
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_R
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_ENABLE_FANOUT = 24
+# the scan inputs are constrained on the core clock, so each chain starts with a flop on that clock's tree
+export SCAN_HEAD_CLOCK = u_core_clock_mux.u_mux
 
 # power grid
 export PDN_M5_PITCH = 4.32
@@ -75,6 +77,12 @@ export ROUTING_ADJUSTMENT = 0.1
 
 # timing repair on the routed database, with a small hold margin, since extracted routes leave little error
 export ECO_HOLD_MARGIN = 5
+# func cuts the resets, times the vertex valid inputs from the core clock and gives the scan inputs a
+# stand-in budget, so their hold is repaired in capture as well
+export ECO_TEST_MODE = capture
+export ECO_TEST_PORTS = rst_n por_n reg_rst_n vtx*_valid scan_in*
+export ECO_CROSSING_CLOCKS = shift_clk0_bridge shift_clk0_core shift_clk0_core shift_clk0_bridge
+export ECO_CROSSING_HOLD_MARGIN = 10
 
 # fill
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

@@ -16,10 +16,6 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(RESULTS_DIR)/5_2_eco.spef
 read_spef $::env(RESULTS_DIR)/5_2_eco.spef
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-report_figures $figures eco_before
 
 # each signal net's pins and their places, to find the nets that the repair touches
 proc net_pins {} {
@@ -39,13 +35,60 @@ proc net_pins {} {
 
 set block [ord::get_db_block]
 set before [llength [$block getInsts]]
+set routing 0
+
+# hold in a test mode first, on the paths between registers, which func cuts between its asynchronous
+# clocks, and on those from the ports that func cuts or times from another clock. The other inputs are
+# left out of this repair alone, since their hold padding would cost the functional setup that this mode
+# cannot see. The functional constraints then replace these for the rest of the session, so that the
+# functional repair has the last word on setup. scan_en is free in both, as in the earlier repairs
+if {[info exists ::env(ECO_TEST_MODE)]} {
+  set mode $::env(ECO_TEST_MODE)
+  read_sdc [file join [file dirname $::env(SDC)] $::env(LEVEL).$mode.sdc]
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  report_figures $figures eco_${mode}_before
+
+  # the bridge's and the core's trees both run on phase 0 here, and their crossings read a few ps better in
+  # the flow's extraction than at sign-off, which missed by 2.6 ps at FF where this repair saw 3.3 ps to
+  # spare; the crossings are repaired against a margin of their own
+  foreach {from to} $::env(ECO_CROSSING_CLOCKS) {
+    set_clock_uncertainty -hold [expr {8 + $::env(ECO_CROSSING_HOLD_MARGIN)}] -from [get_clocks $from] -to [get_clocks $to]
+  }
+
+  set repaired [lmap port [get_ports $::env(ECO_TEST_PORTS)] { get_full_name $port }]
+  set_false_path -hold -from [lmap port [all_inputs] { if {[get_full_name $port] in $repaired} continue; set port }]
+  set hold_slack [worst_slack -min]
+  puts "eco: worst hold $hold_slack in $mode"
+  if {$hold_slack < $::env(ECO_HOLD_MARGIN)} {
+    set pins_before [net_pins]
+    global_route -start_incremental
+    set routing 1
+    unset_dont_use $::env(HOLD_DELAY_CELLS)
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+    detailed_placement
+    report_figures $figures eco_${mode}_repaired
+  }
+  set report [open $figures a]
+  puts $report "eco_${mode}_cells_added [expr {[llength [$block getInsts]] - $before}]"
+  close $report
+  set_mode func
+}
+
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+report_figures $figures eco_before
+
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set touched 0
 puts "eco: worst setup $setup_slack, worst hold $hold_slack"
-if {$setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
-  set pins_before [net_pins]
-  global_route -start_incremental
+if {$routing || $setup_slack < 0 || $hold_slack < $::env(ECO_HOLD_MARGIN)} {
+  if {!$routing} {
+    set pins_before [net_pins]
+    global_route -start_incremental
+  }
   if {$setup_slack < 0} {
     repair_timing -setup
   }

@@ -119,22 +119,50 @@ proc settle_tail {chain} {
   concat [lreplace $chain $index $index] [list $tail]
 }
 
-proc connect_chain {source chain} {
-  set net $source
-  foreach flop $chain {
-    take_input [$flop findITerm SI] $net
-    set net [output_net $flop QN]
+# the net at the root of a register's clock: back from its clock pin through buffers, inverters and
+# clock gates to the multiplexer or port that drives it
+proc clock_root {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
   }
   return $net
 }
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops $inst
+proc root_name {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [$net getName]
   }
+  plain_name [$driver getInst]
 }
-set chains [lmap chain [order_chains $flops $::env(SCAN_CHAINS)] { settle_tail $chain }]
+
+# a lockup latch, open while the launching clock is low, beside the input that it feeds
+set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
+set lockups 0
+proc lockup {name net clock x y} {
+  set latch [odb::dbInst_create $::block $::lockup_master $name]
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect $clock
+  # a Verilog module keeps nets and instances in one name space, so the latch's output takes a name
+  # of its own
+  set net [odb::dbNet_create $::block "${name}_q"]
+  [$latch findITerm Q] connect $net
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  incr ::lockups
+  return $latch
+}
 
 # hardened blocks in chain order, by name
 set blocks {}
@@ -144,36 +172,132 @@ foreach inst [$block getInsts] {
   }
 }
 set blocks [lsort -command {apply {{a b} { string compare [plain_name $a] [plain_name $b] }}} $blocks]
+set block_roots {}
+foreach slice $blocks {
+  dict set block_roots [clock_root $slice clk] $slice
+}
+
+# flops by clock tree: those on a block's own clock join a chain where it enters that block, those on the
+# tree that the scan inputs are timed against form the chains, and the rest are taken in between
+set head_clock [expr {[info exists ::env(SCAN_HEAD_CLOCK)] ? $::env(SCAN_HEAD_CLOCK) : ""}]
+set main {}
+set entering {}
+set others {}
+set roots {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set root [clock_root $inst CLK]
+  dict set roots $inst $root
+  if {[dict exists $block_roots $root]} {
+    dict lappend entering [dict get $block_roots $root] $inst
+  } elseif {$head_clock eq "" || [root_name $root] eq $head_clock} {
+    lappend main $inst
+  } else {
+    dict lappend others $root $inst
+  }
+}
+set count $::env(SCAN_CHAINS)
+set chains [order_chains $main $count]
+
+# each chain starts at the head clock's flop nearest its scan input, then takes the other trees' flops and
+# then its strip, the strips taken in the order of the scan inputs along the edge
+if {$head_clock ne ""} {
+  set inputs {}
+  for {set j 0} {$j < $count} {incr j} {
+    lappend inputs [list $j {*}[centre [$block findBTerm scan_in\[$j\]]]]
+  }
+  set inputs [lsort -integer -index 2 $inputs]
+  set heads {}
+  foreach input $inputs {
+    lassign $input j x y
+    set ranked [lsort -integer -index 1 [lmap flop $main {
+      lassign [centre $flop] flop_x flop_y
+      list $flop [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    }]]
+    foreach pair $ranked {
+      if {[lindex $pair 0] ni $heads} {
+        lappend heads [lindex $pair 0]
+        break
+      }
+    }
+  }
+  set strips $chains
+  set groups [dict map {root flops} $others { order_chains $flops $count }]
+  set chains [lrepeat $count {}]
+  for {set rank 0} {$rank < $count} {incr rank} {
+    set j [lindex $inputs $rank 0]
+    set chain [list [lindex $heads $rank]]
+    dict for {root root_groups} $groups {
+      lappend chain {*}[lindex $root_groups $rank]
+    }
+    foreach flop [lindex $strips $rank] {
+      if {$flop ni $heads} {
+        lappend chain $flop
+      }
+    }
+    lset chains $j $chain
+  }
+}
+set chains [lmap chain $chains { settle_tail $chain }]
 
 set dbu [$block getDbUnitsPerMicron]
-set lockup_master [$db findMaster $::env(SCAN_LOCKUP_CELL)]
-set lockups 0
+set orders {}
 for {set j 0} {$j < [llength $chains]} {incr j} {
-  set net [connect_chain [port_net scan_in\[$j\]] [lindex $chains $j]]
+  set net [port_net scan_in\[$j\]]
+  set order {}
 
-  # through the slices: slice i shifts on phase i, so every hop between two slices crosses
-  # a phase and gets a latch, open while the launching phase is low, beside the receiving input
+  # the level's own flops: where the chain passes from one clock tree to another, the trees' insertions
+  # differ and hold would rest on their skew, so a latch clocked by the launching tree holds the bit
   set previous {}
+  foreach flop [lindex $chains $j] {
+    set root [dict get $roots $flop]
+    if {$previous ne {} && $root ne $previous} {
+      set name "scan_lockup_[lindex [split [root_name $previous] .] 0]_$j"
+      while {[$block findInst $name] ne "NULL"} {
+        append name _
+      }
+      lassign [centre $flop] x y
+      set latch [lockup $name $net $previous $x $y]
+      set net [output_net $latch Q]
+      lappend order "lockup $name [$::lockup_master getName] [plain_name $previous]"
+    }
+    take_input [$flop findITerm SI] $net
+    set net [output_net $flop QN]
+    lappend order "flop [plain_name $flop] [[$flop getMaster] getName]"
+    set previous $root
+  }
+
+  # through the slices: slice i shifts on phase i, so every hop between two slices crosses a phase and gets
+  # a latch beside the receiving input. A flop on slice i's own clock, such as its handshake register, is
+  # taken between that latch and the slice
+  set previous {}
+  set index 0
   foreach slice $blocks {
     set input [$slice findITerm scan_in\[$j\]]
     if {$previous ne {}} {
-      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_[plain_name $slice]_$j"]
-      [$latch findITerm D] connect $net
-      [$latch findITerm CLK] connect [[$previous findITerm clk] getNet]
-      # a Verilog module keeps nets and instances in one name space, so the latch's output takes a name
-      # of its own
-      set net [odb::dbNet_create $block "scan_lockup_[plain_name $slice]_${j}_q"]
-      [$latch findITerm Q] connect $net
-      lassign [centre $input] x y
-      $latch setLocation $x [expr {[[$slice getBBox] yMin] - round(($::env(MACRO_HALO) + 1) * $dbu)}]
-      $latch setPlacementStatus PLACED
-      incr lockups
+      set name "scan_lockup_[plain_name $slice]_$j"
+      set clock [[$previous findITerm clk] getNet]
+      lassign [centre $input] x
+      set latch [lockup $name $net $clock $x [expr {[[$slice getBBox] yMin] - round(($::env(MACRO_HALO) + 1) * $dbu)}]]
+      set net [output_net $latch Q]
+      lappend order "lockup $name [$::lockup_master getName] [plain_name $clock]"
+    }
+    set own [expr {[dict exists $entering $slice] ? [dict get $entering $slice] : {}}]
+    for {set k [expr {($j - $index) % $count}]} {$k < [llength $own]} {incr k $count} {
+      set flop [lindex $own $k]
+      take_input [$flop findITerm SI] $net
+      set net [output_net $flop QN]
+      lappend order "flop [plain_name $flop] [[$flop getMaster] getName] [plain_name $slice]"
+      lset chains $j end+1 $flop
     }
     take_input $input $net
     set net [output_net $slice scan_out\[$j\]]
+    lappend order "block [plain_name $slice] [[$slice getMaster] getName] $j"
     set previous $slice
+    incr index
   }
   drive_port scan_out\[$j\] $net
+  lappend orders $order
 }
 
 # scan enable tree: the sinks are cut across the larger side of their box into as many groups as
@@ -256,27 +380,14 @@ puts $report "scan_enable_buffers $buffers"
 close $report
 puts [read [open $::env(RESULTS_DIR)/scan_chains.txt]]
 
-# chain order, from scan_in to scan_out, for the shift simulation and the balance check: each flop,
-# each hardened block with the chain of its own that it carries, and each lockup latch with its clock net
-set order [open $::env(RESULTS_DIR)/scan_order.txt w]
-for {set j 0} {$j < [llength $chains]} {incr j} {
-  puts $order "chain $j scan_in\[$j\] scan_out\[$j\]"
-  foreach flop [lindex $chains $j] {
-    puts $order "flop [plain_name $flop] [[$flop getMaster] getName]"
-  }
-  set previous {}
-  foreach slice $blocks {
-    if {$previous ne {}} {
-      set latch [$block findInst "scan_lockup_[plain_name $slice]_$j"]
-      if {$latch eq "NULL"} {
-        error "no lockup latch before [plain_name $slice] on chain $j"
-      }
-      puts $order "lockup [plain_name $latch] [[$latch getMaster] getName] [plain_name [[$latch findITerm CLK] getNet]]"
-    }
-    puts $order "block [plain_name $slice] [[$slice getMaster] getName] $j"
-    set previous $slice
-  }
+# chain order, from scan_in to scan_out, for the shift simulation and the balance check: each flop, with
+# the block whose clock it shares where it has one, each hardened block with the chain of its own that it
+# carries, and each lockup latch with its clock net
+set file [open $::env(RESULTS_DIR)/scan_order.txt w]
+for {set j 0} {$j < [llength $orders]} {incr j} {
+  puts $file "chain $j scan_in\[$j\] scan_out\[$j\]"
+  puts $file [join [lindex $orders $j] \n]
 }
-close $order
+close $file
 
 write_db $::env(RESULTS_DIR)/3_2_scan_stitch.odb

@@ -29,7 +29,7 @@ def main():
             if words[0] == "chain" and len(words) == 4:
                 current = int(words[1])
                 lengths[current] = 0
-            elif current is not None and words[0] == "flop" and len(words) == 3:
+            elif current is not None and words[0] == "flop" and len(words) in (3, 4):
                 lengths[current] += 1
             elif current is not None and words[0] in ("lockup", "block") and len(words) == 4:
                 continue

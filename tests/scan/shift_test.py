@@ -18,7 +18,9 @@ class Failure(Exception):
 
 
 def read_order(path):
-    """Chains as lists of ('flop', name), ('lockup', name, clock) and ('block', instance, chain)."""
+    """Chains as lists of ('flop', name, block), ('lockup', name, clock) and ('block', instance, chain).
+
+    A flop of the level names the block whose clock it shares, if any, and shifts on that block's phase."""
     if not path.is_file():
         raise Failure(f"chain order {path} is missing")
     chains = {}
@@ -35,8 +37,8 @@ def read_order(path):
             chains[current] = []
         elif current is None:
             raise Failure(f"{path}:{number}: entry before the first chain: {line}")
-        elif kind == "flop" and len(words) == 3:
-            chains[current].append(("flop", words[1]))
+        elif kind == "flop" and len(words) in (3, 4):
+            chains[current].append(("flop", words[1], words[3] if len(words) == 4 else None))
         elif kind == "lockup" and len(words) == 4:
             chains[current].append(("lockup", words[1], words[3]))
         elif kind == "block" and len(words) == 4:
@@ -85,8 +87,12 @@ def expand(level_order, blocks, phases):
     for chain in range(CHAINS):
         flops = []
         for entry in level_order[chain]:
-            if entry[0] == "flop":
+            if entry[0] == "flop" and entry[2] is None:
                 flops.append(((entry[1],), 0))
+            elif entry[0] == "flop":
+                if entry[2] not in phases:
+                    raise Failure(f"no shift phase given for {entry[2]}, whose clock {entry[1]} shares")
+                flops.append(((entry[1],), phases[entry[2]]))
             elif entry[0] == "block":
                 instance, block_chain = entry[1], entry[2]
                 if instance not in blocks:
