@@ -131,6 +131,13 @@ switching is needed. Generated clocks created on the multiplexer outputs are
 named after their master (``clk_*``, ``reg_clk_*``, ``shift_clk*``), so that
 the locked clock limits match them.
 
+``clk`` enters on the west edge just above ``test_clk``. The divider and all
+six multiplexers stand together where both clocks reach the strip, at its
+north-west corner, so that neither clock crosses the die ahead of the
+multiplexers. Each shift phase then shares the functional tree behind its
+multiplexer, and its insertion exceeds the functional one only by the
+divider's path. The section Clock insertion and skew gives the split.
+
 Setup uncertainty is 3% of each period, which gives 30 ps on ``clk``, 150 ps on
 ``reg_clk``, 75 ps on ``test_clk`` and 300 ps on the shift clocks. Hold
 uncertainty is 8 ps on every clock. Hold is met at both the SS and the FF
@@ -609,11 +616,11 @@ Pins
      - ``vtxI_*`` and ``idxI_*``
      - 293 per slice, 1,172 in all
    * - south, centre
-     - AXI, ``clk``, ``rst_n``, ``por_n``
-     - 196
+     - AXI, ``rst_n``, ``por_n``
+     - 195
    * - west, above the strip
-     - register port, ``reg_clk``, ``reg_rst_n``, ``test_clk``, scan
-     - 88
+     - register port, ``reg_clk``, ``reg_rst_n``, ``test_clk``, ``clk``, scan
+     - 89
 
 A slice's 293 north pins on M5 (48 nm pitch) need 14 um at one per track, so
 they are spread at about six tracks over the slice width. Each slice has the
@@ -686,32 +693,81 @@ Clock insertion and skew
 
 The core clock must reach every flop and macro within 600 ps of the block pin,
 so that the shader clusters and the memory fabric can balance to it, and
-within 350 ps of the slice's clock pin inside a slice. The plan splits the
-600 ps as 250 ps from the block pin to the slice clock pins, multiplexer
-included, and 350 ps inside the slice. The first estimates are about 200 ps
-for the top part and about 300 ps in the slice, which leaves about 100 ps
-(estimate). The top's own registers are balanced to the slices' arrivals.
-Skew is at most 100 ps across the block and 80 ps within a level. The slice
-macros take an early branch of the slice tree, because a ``fakeram`` input
-needs about 50 ps of hold and each slice has about 1,600 macro inputs. The
-``fakeram`` read takes 218 ps in its typical-only model, which sign-off
-derates by 10%, so figures on read paths are estimates.
+within 350 ps of the slice's clock pin inside a slice. Skew is at most 100 ps
+across the block and 80 ps within a level, counted over every flop, latch and
+macro clock pin. The slice's own tree spreads its sinks over 86 ps at SS
+(148 to 234 ps after its pin, macros first), so across the block the four
+slice pins may lie at most about 14 ps apart, and the top's own sinks must
+fall inside the slices' window.
+
+The split below is measured on the routed top with extracted wires. ``clk``
+and ``test_clk`` enter together on the west edge and run 146 um down the
+margin beside slice 0 to the clock root at the strip's north-west corner,
+which takes 44 ps at SS. The tree is built of low-threshold buffers. Slice 3's
+branch is the longest, about 330 um to its pin, and sets the insertion. The
+near branches wait at the root, so at SS the core multiplexer's input sees
+``clk`` at 180 ps and slice 3's at 77 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - SS
+     - FF
+   * - ``clk`` pin to the four slice clock pins
+     - 269 to 277 ps
+     - 158 to 177 ps
+   * - inside a slice, pin to its sinks
+     - 148 to 234 ps
+     - 77 to 129 ps
+   * - ``clk`` pin to the top's own registers and latches
+     - 459 to 497 ps
+     - 266 to 305 ps
+   * - ``clk`` pin to the top's SRAMs
+     - 452 to 464 ps
+     - 278 to 287 ps
+   * - core insertion, any sink
+     - 511 ps
+     - 306 ps
+   * - ``test_clk`` pin to the divider's flops
+     - 75 to 114 ps
+     - 44 to 65 ps
+   * - ``test_clk`` pin through the divider to the multiplexers
+     - 204 to 304 ps
+     - 111 to 162 ps
+
+Each slice pin's driver is moved up its branch and sized so that the pin
+arrives 196 ps (SS) and 103 ps (FF) before the mean arrival of the top's
+registers, which puts the slice's window over the top's own sinks. The top's
+lockup latches and the four handshake registers hang on the slices'
+branches and get buffers ahead of their leaves that bring them to the top's
+registers. The top's SRAMs take an early branch about 25 ps ahead of the
+registers, for the hold of their inputs. The slice's figures include its
+port's driving cell, which the top's tree replaces, so the sum counts that
+cell's 25 to 30 ps twice and errs late.
 
 Shift clocks and lockup latches
 -------------------------------
 
 Every shift clock reaches its registers within 710 ps of ``test_clk``,
 through the divider. Each phase's arrivals must end at least 2 ns before the
-next phase's begin. The phases are 2.5 ns apart, so the latest arrival of one
-phase may exceed the earliest of the next by at most 500 ps. The first
-estimates put every shift-clock arrival between about 620 and 700 ps, which
-leaves 2,500 - (700 - 620) = 2,420 ps between phases (estimate).
+next phase's begin. A register's shift insertion is its functional insertion
+plus the divider's path to its multiplexer less the ``clk`` path to the same
+input. With both clocks entering at one root that difference is 124 to 127 ps
+at SS (57 to 65 ps at FF), and the shift clocks reach their registers at most
+653 ps after ``test_clk`` at SS. The phases are 2.5 ns apart, and each
+phase's arrivals spread over about 100 ps at SS, so each ends at least
+2.39 ns before the next begins.
+
+With ``clk`` at the south centre instead, a tree of the same buffers reached
+every sink within 418 ps but the shift clocks only at 871 ps, since
+``test_clk`` ran about 430 um to the multiplexers. That structure was tried
+on the clock tree and set aside.
 
 Hold across a lockup latch has the same 2.5 ns less the skew between the
-launching and receiving trees, about 2.42 ns by the same estimate and never
-less than 2,500 - 710 = 1,790 ps. Hops within one phase are ordinary hold
-paths with at most 80 ps of skew within a level and 100 ps across it, as from
-the top's chains to slice 0.
+launching and receiving trees, never less than 2,500 - 710 = 1,790 ps. Hops
+within one phase are ordinary hold paths with at most 80 ps of skew within a
+level and 100 ps across it, as from the top's chains to slice 0.
 
 Port budgets
 ------------

@@ -60,13 +60,22 @@ export PLACE_SETUP_MARGIN = 10
 # clock tree
 export CLOCK_PORT = clk
 export PORT_BUFFER = BUFx4_ASAP7_75t_R
-export CLOCK_MUX_CELLS = u_slice_clock_mux*.u_mux u_core_clock_mux.u_mux
+export CLOCK_MUX_CELLS = u_slice_clock_mux*.u_mux u_core_clock_mux.u_mux u_register_clock_mux.u_mux
+export CLOCK_DIVIDER_CELLS = u_shift_clock_divider.*
+export CLOCK_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  BUFx24_ASAP7_75t_L
 export MACRO_CLOCK_PIN = clk
 export CLOCK_WIRE_LAYER = M5
+export CLOCK_TRUNK_LAYERS = M6-M7
 export CTS_MAX_SKEW = 50
 export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 export MACRO_CLOCK_REACH = 25
-export MACRO_CLOCK_LEAD = 60
+export MACRO_CLOCK_LEAD = 25
+export MACRO_CLOCK_TAP_DISTANCE = 120
+# the slice's registers arrive 148 to 234 ps after its clock pin at SS and 77 to 129 ps at FF, by the slice's
+# own clock check; its pin is aimed so that this window covers the top's own sinks, at SS and FF
+export CLOCK_BLOCK_INSERTION = 196 103
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
 export HOLD_DELAY_CELLS = HB*xp67_ASAP7_75t_*

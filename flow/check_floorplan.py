@@ -22,8 +22,8 @@ SIDES = {
     ],
     "alioth_pa": [
         (r"(vtx|idx)\d+_.*", "north"),
-        (r"axi_.*|clk|rst_n|por_n", "south"),
-        (r"csr_.*|reg_clk|reg_rst_n|test_clk|scan_.*", "west"),
+        (r"axi_.*|rst_n|por_n", "south"),
+        (r"csr_.*|clk|reg_clk|reg_rst_n|test_clk|scan_.*", "west"),
     ],
 }
 

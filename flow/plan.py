@@ -316,13 +316,12 @@ def plan_top(arguments):
         layer, x0, y0, x1, y1 = block_pins[f"{found.group(1)}_{found.group(3)}"][0]
         pins.append((name, layer, side + index * pitch + (x0 + x1) / 2, height))
 
-    # south: the write master at the centre, with the clock and resets in its middle
+    # south: the write master at the centre, with the resets in its middle
     vertical = setting("PIN_LAYER_VERTICAL")
     span = len(staging) * staging_length / 2
     axi_west = matching(ports, [r"axi_aw.*", r"axi_wvalid", r"axi_wready", r"axi_wlast", r"axi_wstrb\[\d+\]"])
     axi_east = matching(ports, [r"axi_wdata\[\d+\]", r"axi_b.*"])
     pins += spread(axi_west, vertical, centre - span, centre - number("CLOCK_PIN_GAP"), 0.0, True)
-    pins.append(("clk", vertical, on_track(vertical, centre), 0.0))
     controls = matching(ports, ["rst_n", "por_n"])
     pins += spread(controls, vertical, centre + number("CLOCK_PIN_GAP"), centre + 2 * number("CLOCK_PIN_GAP"), 0.0, True)
     pins += spread(axi_east, vertical, centre + 2 * number("CLOCK_PIN_GAP"), centre + span, 0.0, True)
@@ -332,6 +331,11 @@ def plan_top(arguments):
     horizontal = setting("PIN_LAYER_HORIZONTAL")
     west = matching(ports, [r"scan_.*", "test_clk", "reg_clk", "reg_rst_n", r"csr_.*"])
     pins += spread(west, horizontal, strip + number("PIN_MARGIN"), height - margin - number("PIN_MARGIN"), 0.0, False)
+
+    # the core clock enters just above the test clock, so that the shift-clock divider and the clock
+    # multiplexers stand at one root and neither clock crosses the die ahead of them
+    test_clock = next(y for name, _, _, y in pins if name == "test_clk")
+    pins.append(("clk", horizontal, 0.0, on_track(horizontal, test_clock + number("CLOCK_PIN_GAP"))))
 
     placed = {name for name, *_ in pins}
     missing = [name for name, _ in ports if name not in placed]

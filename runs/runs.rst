@@ -30,4 +30,5 @@ slice_clock_tree_2      pa_slice   final database (trial)    +9.6    0        +7
 slice_floorplan_3       pa_slice   sign-off (FAIL, record)   +22.2   0        +6.6      7         0    1,748 um2   2026-12-21
 top_grid_2              alioth_pa  final database (grid)     -78.9   -79      +6.8      1         0    8,347 um2   2026-12-21
 top_testmode_1          alioth_pa  final database (test)     +14.1   0        +6.0      1         0    8,325 um2   2026-12-21
+top_clock_tree_3        alioth_pa  final database (clocks)   -144.8  -145     +6.6      1         0    8,283 um2   2026-12-21
 ======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========
