@@ -241,13 +241,18 @@ HOP_BUFFERS = 12
 
 
 def clock_root(design, net_of, drivers, net):
-    """The net above a clock tree's buffers and inverters, such as a clock multiplexer's output."""
+    """The net above a clock tree's buffers, inverters and clock gates, such as a clock multiplexer's
+    output."""
     seen = set()
     while net in drivers and net not in seen:
         seen.add(net)
-        if not design["components"][drivers[net]]["master"].startswith(("BUF", "INV")):
+        master = design["components"][drivers[net]]["master"]
+        if master.startswith(("BUF", "INV")):
+            net = net_of.get((drivers[net], "A"))
+        elif master.startswith("ICG"):
+            net = net_of.get((drivers[net], "CLK"))
+        else:
             break
-        net = net_of.get((drivers[net], "A"))
     return net
 
 
@@ -275,7 +280,7 @@ def trace_chains(design, lef):
         found = re.fullmatch(r"scan_in\[(\d+)\]", port)
         if not found:
             continue
-        chain = {"index": int(found.group(1)), "flops": [], "latches": [], "blocks": [], "end": None}
+        chain = {"index": int(found.group(1)), "flops": [], "latches": [], "blocks": [], "sequence": [], "end": None}
         net = design["pins"][port]["net"]
         visited = set()
         while net is not None and net not in visited:
@@ -285,12 +290,15 @@ def trace_chains(design, lef):
                 step = chain_step(design, lef, instance, pin)
                 if step == 0:
                     chain["flops"].append(instance)
+                    chain["sequence"].append(("flop", instance))
                     following = drivers.get((instance, "QN"))
                 elif step == 1:
                     chain["latches"].append(instance)
+                    chain["sequence"].append(("latch", instance))
                     following = drivers.get((instance, "Q"))
                 elif step == 2:
                     chain["blocks"].append(instance)
+                    chain["sequence"].append(("block", instance))
                     following = drivers.get((instance, pin.replace("scan_in", "scan_out")))
                 elif step == 3:
                     chain["end"] = pin
@@ -510,17 +518,30 @@ def main():
     tails = [chain["flops"][-1] for chain in chains if chain["flops"]]
     bad_tails = [tail for tail in tails if re.search(r"sync\.stage1", tail.replace("\\", ""))]
     report.check("chain ends", not bad_tails, f"chains ending on a synchronizer's first stage: {bad_tails}")
+    # a latch between every two slices of a chain, and every latch on the clock of the flop or slice that
+    # launches into it, which also holds for the latches between the core and register trees
     if level == "alioth_pa":
-        crossings = [len(chain["blocks"]) - 1 for chain in chains]
-        latches = [len(chain["latches"]) for chain in chains]
         net_of = {(instance, pin): net for net, entry in design["nets"].items() for instance, pin in entry["connections"]}
-        drivers = {net: instance for (instance, pin), net in net_of.items() if pin == "Y"}
-        wrong = [latch for chain in chains for latch, launching in zip(chain["latches"], chain["blocks"])
-                 if clock_root(design, net_of, drivers, net_of.get((latch, "CLK")))
-                 != clock_root(design, net_of, drivers, net_of.get((launching, "clk")))]
-        report.check("lockup latches", all(chain["blocks"] for chain in chains) and latches == crossings and not wrong,
-                     f"slices per chain {[len(chain['blocks']) for chain in chains]}, latches {latches}, "
-                     f"{len(wrong)} not on the launching slice's clock")
+        drivers = {net: instance for (instance, pin), net in net_of.items() if pin in ("Y", "GCLK")}
+        bare_hops = 0
+        wrong = []
+        for chain in chains:
+            sequence = chain["sequence"]
+            for position, (kind, name) in enumerate(sequence):
+                if kind != "latch":
+                    continue
+                launching_kind, launching = sequence[position - 1] if position else (None, None)
+                launching_pin = "clk" if launching_kind == "block" else "CLK"
+                if launching is None or clock_root(design, net_of, drivers, net_of.get((name, "CLK"))) \
+                        != clock_root(design, net_of, drivers, net_of.get((launching, launching_pin))):
+                    wrong.append(name)
+            places = [position for position, (kind, _) in enumerate(sequence) if kind == "block"]
+            bare_hops += sum(1 for first, second in zip(places, places[1:])
+                             if not any(kind == "latch" for kind, _ in sequence[first + 1:second]))
+        report.check("lockup latches", all(chain["blocks"] for chain in chains) and not bare_hops and not wrong,
+                     f"slices per chain {[len(chain['blocks']) for chain in chains]}, "
+                     f"latches {[len(chain['latches']) for chain in chains]}, {bare_hops} hops between slices "
+                     f"without a latch, {len(wrong)} latches not on the clock that launches into them {wrong[:3]}")
 
     # scan enable tree: every SE pin reached from the port through buffers, none over the fanout
     loads = {}
