@@ -219,7 +219,7 @@ ci: $(addprefix signoff-design-,$(LEVELS)) synth pa_slice-detail_place equivalen
 
 # project checks beyond the sign-off command, each run as LEVEL-CHECK, such as pa_slice-scan: the shift
 # simulation, chain balance, four-state reset, clock tree and threshold-voltage share
-CHECK_TARGETS := scan chains reset clocks vt
+CHECK_TARGETS := scan chains reset clocks vt final_netlist
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
@@ -229,8 +229,9 @@ $(foreach level,$(LEVELS),$(foreach target,$(CHECK_TARGETS),\
   $(eval .PHONY: $(level)-$(target))\
   $(eval $(level)-$(target): ; +$$(MAKE) --no-print-directory LEVEL=$(level) $(target))))
 
-# the top's checks take the slice's netlist, chain order and views
-alioth_pa-scan: pa_slice-netlist pa_slice-views
+# the top's checks take the slice's netlist, chain order and views, and on the final layouts the slice's
+# routed netlist
+alioth_pa-scan: pa_slice-netlist pa_slice-views $(if $(filter final,$(SCAN_STAGE)),pa_slice-final_netlist)
 alioth_pa-chains alioth_pa-clocks alioth_pa-vt: pa_slice-views
 
 # the kit's cell models in every threshold flavour, a run-time copy outside the repository
@@ -257,6 +258,8 @@ scan: $(CELL_MODELS) $(if $(filter 3_3_detail_place,$(SCAN_STAGE)),$(RESULTS_DIR
 # the routed netlist, for a shift simulation of the final layouts
 $(RESULTS_DIR)/final.v: $(RESULTS_DIR)/final.odb
 	$(call layout_netlist,$<,$@)
+.PHONY: final_netlist
+final_netlist: $(RESULTS_DIR)/final.v
 scan: $(if $(filter final,$(SCAN_STAGE)),$(RESULTS_DIR)/final.v)
 
 # chain lengths of the level's own flops
@@ -311,10 +314,12 @@ alioth_pa-flat: pa_slice-views
 	+$(MAKE) --no-print-directory LEVEL=alioth_pa flat
 
 # the sign-off command in full on a level, and on its shift workload for power and static drop alone,
-# each run by itself, since one full run takes most of the machine's memory
+# each run by itself, since one full run takes most of the machine's memory; SIGNOFF_OPTIONS=--record
+# renews runs/signoff.csv after a change that moves the recorded figures
 .PHONY: $(addprefix signoff-full-,$(LEVELS)) $(addprefix signoff-shift-,$(LEVELS))
+SIGNOFF_OPTIONS ?=
 $(addprefix signoff-full-,$(LEVELS)): signoff-full-%:
-	signoff run signoff/$*.toml -j $(THREADS) --out $(BUILD)/$*/signoff/full
+	signoff run signoff/$*.toml $(SIGNOFF_OPTIONS) -j $(THREADS) --out $(BUILD)/$*/signoff/full
 $(addprefix signoff-shift-,$(LEVELS)): signoff-shift-%:
 	signoff run signoff/$*_shift.toml --only power,ir -j $(THREADS) --out $(BUILD)/$*/signoff/shift
 
