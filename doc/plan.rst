@@ -502,6 +502,14 @@ while the launching phase is high, the receiving phase samples it 2.5 ns after
 the launching edge, and the latch opens only at 5 ns. The hold margin across
 the hop is the 2.5 ns between phases less the skew between the two trees.
 
+Each slice's handshake register at the top (``u_vertex_handshake``\ *i*) runs
+on slice *i*'s clock, so it stands on chain *i* after the lockup latch and
+ahead of slice *i*'s scan input, and shifts on phase *i*. Each chain starts at
+the core-clock flop nearest its scan input. The register bridge's flops run
+on their own tree, which is also phase 0 in shift, and a lockup latch clocked
+by the launching tree stands wherever a chain passes between the core and
+register trees, so that the hop has half a period of hold.
+
 Flops are swapped for scan flops after the floorplan, and the chains are
 stitched by location after the first global placement, by the project's own
 scripts. A shift simulation of the final netlists with the four staggered
@@ -514,19 +522,26 @@ Floorplan
 Slice outline
 -------------
 
-The slice is about 100 x 165 um. Three ``fakeram7_64x256`` macros stand on the
-west edge, mirrored so that their pins face east, and three on the east edge
-with their pins facing west. Copy *k* of both buffers sits in row *k*, so each
-copy's read multiplexer lies between its pair. A logic channel runs north to
-south between the columns, and the assembler sits in a band along the south
-edge. The macros block M1 to M4, so the vertex write trunk runs on M5 and M6
-over the macro columns. Each row reduces its read data (outcodes and screen
-fields) beside its read register and sends south only what the south band
-needs, so the channel carries little through-traffic.
+Three ``fakeram7_64x256`` macros stand on the west edge, mirrored so that
+their pins face east, and three on the east edge with their pins facing west.
+Copy *k* of both buffers sits in row *k*, so each copy's read multiplexer lies
+between its pair. The three macro rows fill the slice's height, and every
+cell stands in the logic channel between the columns, the assembler at its
+south end beside the primitive pins. The macros block M1 to M4, so the vertex
+write trunk runs on M5 and M6 over the macro columns. Each row reduces its
+read data (outcodes and screen fields) beside its read register and sends
+south only what the assembler needs, so the channel carries little
+through-traffic.
+
+The first estimate below planned a south band of about 25 um for the
+assembler. The slice as built is 84.67 x 141.75 um (section Measured
+outlines), which leaves no such band, and its routed layouts close with the
+assembler in the channel.
 
 The outline follows from the macros and the cell area at 52% utilization,
 where utilization is the cell area, taps included, over the core less the
-macros.
+macros. The core counts the gaps between stacked macro rows, which hold no
+row; without them the slice's utilization is 52.4% rather than 51.6%.
 
 .. list-table::
    :header-rows: 1
@@ -556,10 +571,11 @@ through wires.
 Die and strip
 -------------
 
-The die is about 450 x 225 um. The four slices sit in a row along the north at
-the same *y*, with channels of at most 12 um between them (4 x 100 + 3 x 12 =
-436 um), and their north edges a few um from the die edge, so that the inputs
-run straight down to the slice pins. The channels hold little beyond the
+The first estimate gave a die of about 450 x 225 um. As built it is
+380.16 x 240.84 um: the four slices sit in a row along the north at the same
+*y*, with channels of 10.37 um between them (4 x 84.67 + 3 x 10.37 =
+369.8 um), and their north edges 6.2 um from the die edge, so that the inputs
+run straight down through their buffers to the slice pins. The channels hold little beyond the
 top's clock and reset wiring to the slices.
 
 Every stream port has a buffer under its pin, so that the port drives a
@@ -576,8 +592,12 @@ both sides of a port buffer are kept from repair, since a repair buffer on
 them would be legalized into the strip and the wire would run down to the
 strip and back up to the slice. Any other cell is kept out of the band. A
 buffer that repair adds on a net of a handshake register joins the register's
-region, and detailed placement takes it out again. The repairs of the later
-stages do not yet take such buffers out. The band's rows are tapped like the
+region, and it is taken out again before each legalization, in detailed
+placement and after the repairs of the clock-tree and routing stages. The
+register's own nets still run the slice's height: its scan input comes from
+the lockup latch beside the slice's scan input and its scan output returns
+there, and its output runs down to the frame control in the strip. The band's
+rows are tapped like the
 strip's, and the grid's M1 and M2 rails and M5 and M6 straps cover them as
 they cover the strip.
 
@@ -641,7 +661,9 @@ Power grid
 
 M1 and M2 carry the cell rails. M5 and M6 straps run in the slices and in the
 strip, and each slice brings its supply out as pins on M6. An M8 and M9 mesh
-covers the die, with M7 straps of 0.544 um under the M9 straps, which join it
+covers the die, M8 at a pitch of 50 / 4.5 = 11.11 um and M9 at half of it, so
+that every bump pad lies over two or three M9 straps of its net. M7 straps of
+0.544 um, one of each net every 11.11 um under the M8 straps, join the mesh
 down to the slices' M6 pins and to the strip's straps; a stack of vias from M6
 straight to M9 breaks the kit's M7 width and V6 spacing rules. Bumps sit on a 50 um pitch, alternating VDD and VSS, fed on M9, and
 each bump is modelled as the feed points under its pad. The bump rows are
@@ -652,14 +674,13 @@ drawn.
 Measured outlines
 -----------------
 
-The outlines below are those of the layouts built by the flow. The slice
-comes from *Slice route, fourth run* and the top from *Top port band, first
-run*. The slice's cells fill the channel at its 18 um minimum, below
-which its rows would get no taps, so it starts under 52%. The SRAM rows of
-each column stand 1.104 um apart, which the router needs to reach the lowest
-pin of the upper SRAM, and each SRAM origin lies on the 0.048 um pitch of the
-M4 tracks. The top's utilization counts the strip's rows alone, after
-synthesis and before scan.
+The outlines below are those of the layouts built by the flow, the slice's
+from *Slice floorplan, third run*. The slice's outline counts the gaps
+between stacked SRAM rows as free area and sizes the channel for the rest at
+52%. The SRAM rows of each column stand six M4 tracks (0.288 um) apart, which
+still leaves the router access to the lowest pin of the upper SRAM, and each
+SRAM origin lies on the 0.048 um pitch of the M4 tracks. The top's
+utilization counts the strip's rows alone, after synthesis and before scan.
 
 .. list-table::
    :header-rows: 1
@@ -667,23 +688,23 @@ synthesis and before scan.
    * - Item
      - Measured
    * - slice outline
-     - 85.05 x 143.37 um
+     - 84.672 x 141.75 um
    * - slice channel between the macro columns
-     - 18.55 um
+     - 18.17 um
    * - gap between SRAM rows in a slice
-     - 1.104 um
+     - 0.288 um
    * - slice utilization at the floorplan
-     - 48.1%
+     - 51.6%
    * - die
-     - 381.83 x 242.46 um
+     - 380.16 x 240.84 um
    * - band of port buffers above the slices
      - 3.78 um
    * - channel between slices
-     - 10.42 um
+     - 10.37 um
    * - strip height
      - 92.88 um
    * - top utilization at the floorplan
-     - 21.8%
+     - 22.0%
 
 Budgets
 =======
@@ -695,9 +716,9 @@ The core clock must reach every flop and macro within 600 ps of the block pin,
 so that the shader clusters and the memory fabric can balance to it, and
 within 350 ps of the slice's clock pin inside a slice. Skew is at most 100 ps
 across the block and 80 ps within a level, counted over every flop, latch and
-macro clock pin. The slice's own tree spreads its sinks over 86 ps at SS
-(148 to 234 ps after its pin, macros first), so across the block the four
-slice pins may lie at most about 14 ps apart, and the top's own sinks must
+macro clock pin. The slice's own tree spreads its sinks over 64 ps at SS
+(166 to 229 ps after its pin, macros first), so across the block the four
+slice pins may lie at most about 36 ps apart, and the top's own sinks must
 fall inside the slices' window.
 
 The split below is measured on the routed top with extracted wires. ``clk``
@@ -718,8 +739,8 @@ near branches wait at the root, so at SS the core multiplexer's input sees
      - 269 to 277 ps
      - 158 to 177 ps
    * - inside a slice, pin to its sinks
-     - 148 to 234 ps
-     - 77 to 129 ps
+     - 166 to 229 ps
+     - 84 to 126 ps
    * - ``clk`` pin to the top's own registers and latches
      - 459 to 497 ps
      - 266 to 305 ps
@@ -774,10 +795,11 @@ Port budgets
 
 The block's budgets are 500 ps each way on the vertex and index ports, 400 ps
 on AXI, 2.25 ns on the register port and 4 ns on the scan ports. They count
-from the mean clock arrival at the registers behind the ports. The top adds
-only wire between the north pins and the slice pins, so a slice's ``vtx_*``
-and ``idx_*`` ports get 650 ps each way, the 500 ps outside plus up to 150 ps
-of top wiring, which leaves 350 ps inside the slice. Other slice ports get
+from the mean clock arrival at the registers behind the ports. Between the
+north pins and the slice pins the top adds a ``BUFx4`` under each pin and a
+few um of wire, at most 60 ps at SS (*Top port band, first run*), so a slice's
+``vtx_*`` and ``idx_*`` ports get 650 ps each way, the 500 ps outside plus up
+to 150 ps at the top, which leaves 350 ps inside the slice. Other slice ports get
 700 ps each way and the scan ports 4 ns in shift, against the slice's own
 clock.
 
