@@ -239,16 +239,24 @@ requirements and the changed plan alone, which gave rows CR1 to CR4.
        wire lie ahead of the multiplexers on one of them, and the first
        routed top gave 922 ps against 710 ps.
      - high
-     - CR1_FIX
-     - CR1_COVER
+     - ``clk`` enters on the west edge just above ``test_clk``, and the
+       divider and all six multiplexers stand at one root. At the
+       clock-tree stage the south-centre pin gave 871 ps of shift insertion
+       and the west pin 674 ps.
+     - the project's clock check at SS and FF on the final layout
+       (*Top clock tree, third run*; the release run)
    * - CR2
      - Six macros fix the slice at 142.6 um by 2 x 33.25 um plus the
        channel. With 1,321 um2 of cells, 50% needs a channel of about
        17.8 um, and the 18 um channel that tapped rows need gives 49.5% at
        most.
      - high
-     - CR2_FIX
-     - CR2_COVER
+     - The outline counts the gaps between stacked macro rows as free
+       area, and the rows stand six M4 tracks apart, so the channel is
+       18.17 um and the slice starts at 51.6%. Two other floorplans were
+       tried and recorded.
+     - the floorplan check on the final slice (*Slice floorplan, third
+       run*; the release run)
    * - CR3
      - If the top learned of vertex acceptance from a registered slice
        output, the busy flag would rise two cycles later, and a TILE write
@@ -259,12 +267,93 @@ requirements and the changed plan alone, which gave rows CR1 to CR4.
        clocked by that slice's own multiplexer output and placed beside the
        slice. It runs on ``clk`` in func and on phase *i* in the test
        modes, and the frame control reads its output a phase later.
-     - CR3_COVER
+     - ``+test=reg_reset``, which writes TILE 0 to 9 cycles around a
+       frame's first vertex at each slice and fails with busy one or two
+       cycles late; the test-mode sign-off
    * - CR4
      - Slice 3's ports were timed on phase 3, whose only sink at the top was
        the slice's clock pin, so the constraints counted from the ideal edge
        while sign-off counted 346 ps later, and 222 to 297 hold ends missed
        by up to 221 ps.
      - medium
-     - CR4_FIX
-     - CR4_COVER
+     - The handshake registers give every phase a register at the top. A
+       slice's stream ports count from the mean arrival of its clock's
+       registers at the top, which is that register or the lockup latches
+       beside the slice, balanced to the slice's own registers.
+     - sign-off's sdc, slack and clocks checks in shift and capture
+       (*Top test modes, first run*; the release run)
+
+The changed plan was then read once more, against the requirements and the
+plan alone, after ``clk`` moved to the west edge, the band of port buffers
+was added, the handshake registers joined the chains, the slice outline was
+packed and the M9 mesh was halved. That read gave rows R4-1 to R4-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R4-1
+     - The slice's three macro rows take 140.98 of its 141.75 um, so the
+       south band that the plan gave the assembler does not exist, and the
+       utilization of 51.6% counts the gaps between macro rows, which hold
+       no row (52.4% without them).
+     - medium
+     - The plan now places every cell in the channel, the assembler at its
+       south end, and gives the utilization both ways. The routed slice
+       closes with the assembler there, so no band is added back.
+     - the routed slice's sign-off (*Slice floorplan, third run*; the
+       release run)
+   * - R4-2
+     - The handshake register in the band has its scan input and output at
+       the slice's south edge and its output at the strip, each at least
+       144 um away, and the plan left repair buffers on its nets in the
+       band.
+     - medium
+     - Repair buffers leave the band before each legalization, after the
+       clock-tree and routing repairs too. The long nets are kept, since
+       sampling in the strip would move the same length onto the port's
+       wire, and their paths are timed in every mode.
+     - the floorplan check's band rule and flat timing on the final layout
+   * - R4-3
+     - The plan's clock split did not add up: 196 ps before the registers'
+       mean of 478 ps puts the slice pins at 282 ps, not 269 to 277 ps,
+       and the register tree's rows were missing.
+     - low
+     - The split is given again from one run, with the register tree.
+     - *Alioth-PA plan*, Clock insertion and skew
+   * - R4-4
+     - The die, the power density and the stream budgets still gave first
+       estimates and "only wire" after the port buffers were added.
+     - low
+     - The plan gives the die as built (380.16 x 240.84 um) and the port
+       buffer's share of the stream budget (at most 60 ps at SS).
+     - *Alioth-PA plan*, Die and strip, Port budgets
+   * - R4-5
+     - The handshake register is reset with the core, while the slice's
+       ``vtx_ready`` falls up to three cycles later, so the port accepts
+       vertices while that register is held in reset.
+     - low
+     - None in the logic. The register only feeds the busy flag, which the
+       same reset clears. Which vertices the slice takes around its own
+       reset is the slice's behaviour, and its ready is low throughout that
+       reset, which is what the rule on ports asks.
+     - ``+test=core_reset``, ``+test=reg_reset``
+   * - R4-6
+     - "M7 straps under every other M9 strap" would put a single net on M7
+       once M9 runs at half the M8 pitch.
+     - low
+     - The plan now says one M7 strap of each net every 11.11 um.
+     - sign-off's grid and ir checks
+   * - R4-7
+     - The 64x256 macro's 521 pins cannot sit six M4 tracks apart, so the
+       claim that a 0.288 um gap between macro rows leaves pin access is
+       unproven.
+     - low
+     - None. The six tracks are the gap between macro rows, not the pin
+       pitch, and the routed slice reaches every pin with no violation.
+     - the router's check on the final slice

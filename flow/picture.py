@@ -212,6 +212,11 @@ def main():
     group_shapes = {group: layer(label_of(group), colour) for group, colour in zip(kept, GROUP_COLOURS)}
     other_shapes = layer("other logic", OTHER_COLOUR)
     above = {name for name, box in kinds["cell"].items() if north is not None and box.bottom >= north}
+    # pins first, so that the port buffers of the band under the north pins are drawn over them
+    pin_shapes = layer(None, PIN_COLOUR)
+    grow = die.width() // 400
+    for (x1, y1, x2, y2), (x, y, _) in design["pins"]:
+        pin_shapes.insert(db.Box(x + x1, y + y1, x + x2, y + y2).enlarged(grow, grow))
     north_shapes = layer("above the slices", NORTH_COLOUR) if above else None
     for name, box in kinds["cell"].items():
         if name in above:
@@ -221,10 +226,6 @@ def main():
     macro_shapes = layer("SRAM macros", MACRO_COLOUR, 0x000000)
     for box in kinds["macro"]:
         macro_shapes.insert(box)
-    pin_shapes = layer(None, PIN_COLOUR)
-    grow = die.width() // 400
-    for (x1, y1, x2, y2), (x, y, _) in design["pins"]:
-        pin_shapes.insert(db.Box(x + x1, y + y1, x + x2, y + y2).enlarged(grow, grow))
 
     # legend below the die, a swatch and a label for each shown kind
     entries = [(index, label) for index, label, *_ in styles if label]
