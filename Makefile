@@ -61,7 +61,7 @@ BLOCK_LEFS := $(BLOCK_LEFS_$(LEVEL))
 BLOCK_LIBS := $(BLOCK_LIBS_$(LEVEL))
 export LEVEL RESULTS_DIR NETLIST SDC MACROS BLOCK_LEFS BLOCK_LIBS PLATFORM_DIR THREADS
 
-LAYOUT_INPUTS := flow/kit.tcl flow/band.tcl flow/$(LEVEL).mk tools/tools.mk $(wildcard constraints/$(LEVEL).*.sdc) \
+LAYOUT_INPUTS := flow/kit.tcl flow/band.tcl flow/scan_enable.tcl flow/$(LEVEL).mk tools/tools.mk $(wildcard constraints/$(LEVEL).*.sdc) \
   $(BLOCK_LEFS) $(BLOCK_LIBS)
 
 .PHONY: $(LAYOUT_STEPS) netlist targets abstract report picture bumps gds views routed_picture power_estimate

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/figures.tcl
 source [file dirname [info script]]/band.tcl
+source [file dirname [info script]]/scan_enable.tcl
 read_db $::env(RESULTS_DIR)/3_3_detail_place.odb
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -507,24 +508,9 @@ report_figures $figures clock_tree
 # holds it at 1 and capture at 0, and the shift clock's hold check is that of the core clock
 unset_case_analysis [get_ports scan_en]
 
-# the scan enable tree, which the stitching built to SCAN_ENABLE_FANOUT, is held through the repairs and
-# released after them, since repair would merge its leaves into nets of twice that fanout
-set enable_nets [list [[$block findBTerm scan_en] getNet]]
-for {set index 0} {$index < [llength $enable_nets]} {incr index} {
-  foreach iterm [[lindex $enable_nets $index] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend enable_nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-set held_enable_nets {}
-foreach net $enable_nets {
-  if {![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_enable_nets $net
-  }
-}
+# the scan enable tree's leaf nets, which the stitching built to SCAN_ENABLE_FANOUT, are held through the
+# repairs and released after them (scan_enable.tcl)
+set held_enable_nets [hold_scan_enable_leaves $block]
 
 set before [llength [$block getInsts]]
 # scan_mode is held at 0 here, and the repair leaves a constant net as it is, though it reaches every clock

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/figures.tcl
 source [file dirname [info script]]/band.tcl
+source [file dirname [info script]]/scan_enable.tcl
 read_db $::env(RESULTS_DIR)/4_1_clock_tree.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -28,23 +29,8 @@ set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 global_route -start_incremental
 
-# the scan enable tree is held through the repairs, as at the clock tree, and released after them
-set enable_nets [list [[$block findBTerm scan_en] getNet]]
-for {set index 0} {$index < [llength $enable_nets]} {incr index} {
-  foreach iterm [[lindex $enable_nets $index] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend enable_nets [[$inst findITerm Y] getNet]
-    }
-  }
-}
-set held_enable_nets {}
-foreach net $enable_nets {
-  if {![$net isDoNotTouch]} {
-    $net setDoNotTouch 1
-    lappend held_enable_nets $net
-  }
-}
+# the scan enable tree's leaf nets are held through the repairs, as at the clock tree, and released after them
+set held_enable_nets [hold_scan_enable_leaves $block]
 
 # scan_mode is held at 0 here, and the repair leaves a constant net as it is, though it reaches every clock
 # multiplexer and slice across the die; it is freed for this repair alone
