@@ -95,7 +95,7 @@ CORNER_SCRIPTS := flow/corners.tcl flow/figures.tcl
 $(eval $(call layout_rules,clock_tree,4_1_clock_tree,3_3_detail_place,flow/clock_tree.tcl $(CORNER_SCRIPTS)))
 $(eval $(call layout_rules,global_route,5_1_global_route,4_1_clock_tree,flow/global_route.tcl $(CORNER_SCRIPTS)))
 $(eval $(call layout_rules,detail_route,5_2_detail_route,5_1_global_route,flow/detail_route.tcl flow/corners.tcl))
-$(eval $(call layout_rules,eco,5_2_eco,5_2_detail_route,flow/eco.tcl $(CORNER_SCRIPTS)))
+$(eval $(call layout_rules,eco,5_2_eco,5_2_detail_route,flow/eco.tcl flow/block_leaves.tcl $(CORNER_SCRIPTS)))
 $(eval $(call layout_rules,fill,5_3_fill,5_2_eco,flow/fill.tcl flow/corners.tcl))
 $(eval $(call layout_rules,final,final,5_3_fill,flow/final.tcl $(CORNER_SCRIPTS)))
 $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb ;

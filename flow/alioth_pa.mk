@@ -23,7 +23,9 @@ export WEST_END_WIDTH = 30
 export REGION_DENSITY = 0.5
 export WEST_END_CELLS = u_register_bridge.* u_register_file.* u_shift_clock_divider.* u_register_reset_sync.* u_register_reset_core_sync.* u_register_clock_mux.*
 export BELOW_SLICE_CELLS = u_merge.g_slice[INDEX].* u_position_intake.g_slice[INDEX].*
-export BAND_CELLS = u_vertex_handshakeINDEX.*
+# the band holds each slice's handshake register and the clock buffers that the repair on the routes puts
+# ahead of it (block_leaves.tcl)
+export BAND_CELLS = u_vertex_handshakeINDEX.* eco_clkbuf_bandINDEX_*
 export PORT_BUFFER_REACH = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -236,8 +236,9 @@ def chain_step(design, lef, instance, pin):
     return 5
 
 
-# repair strings up to nine buffers on the routed top's hop from the last slice to the scan outputs
-HOP_BUFFERS = 12
+# how far the trace follows buffers on one hop: hold repair strings up to 14 buffers on the routed top's
+# hop from the last slice to the scan outputs (the shift simulation clocks data through all of them)
+HOP_BUFFERS = 24
 
 
 def clock_root(design, net_of, drivers, net):

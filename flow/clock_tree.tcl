@@ -469,8 +469,76 @@ if {[info exists ::env(CLOCK_BLOCK_INSERTION)]} {
       dict lappend leaves [$iterm getNet] $sink
     }
   }
+  proc leaf_arrival {pins scene} {
+    set total 0.0
+    foreach sink $pins {
+      set total [expr {$total + [corner_arrival $sink $scene]}]
+    }
+    return [expr {$total / [llength $pins]}]
+  }
   set delay 0
   dict for {leaf pins} $leaves {
+    # a leaf that arrives late, such as a handshake register in the band about 150 um from its slice's
+    # clock pin, gets its driver moved up the branch and sized as the block pins' drivers are
+    set driver [net_driver $leaf]
+    set arrival [leaf_arrival $pins [lindex $scenes 0]]
+    if {$arrival > $mean + 10 && $driver ne {} && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set input [$driver findITerm A]
+      set first [$input getNet]
+      set taps [list $first]
+      set up $first
+      set inverted 0
+      while {1} {
+        set parent [net_driver $up]
+        if {$parent eq {} || ![regexp {^(BUF|INV)} [[$parent getMaster] getName]]} break
+        if {[regexp {^INV} [[$parent getMaster] getName]]} {
+          set inverted [expr {!$inverted}]
+        }
+        set up [[$parent findITerm A] getNet]
+        if {!$inverted} {
+          lappend taps $up
+        }
+      }
+      set tap $first
+      set best_error [expr {abs($arrival - $mean)}]
+      foreach candidate [lrange $taps 1 end] {
+        $input disconnect
+        $input connect $candidate
+        estimate_parasitics -placement
+        set error [expr {abs([leaf_arrival $pins [lindex $scenes 0]] - $mean)}]
+        if {$error < $best_error} {
+          set tap $candidate
+          set best_error $error
+        }
+      }
+      $input disconnect
+      $input connect $tap
+      set old $first
+      while {$old ne $tap && ![llength [net_loads $old]]} {
+        set parent [net_driver $old]
+        set next [[$parent findITerm A] getNet]
+        odb::dbInst_destroy $parent
+        odb::dbNet_destroy $old
+        set old $next
+      }
+      set kind [regsub {x.*} [[$driver getMaster] getName] {}]
+      set best [$driver getMaster]
+      foreach master $sizes {
+        if {[regsub {x.*} [$master getName] {}] ne $kind} continue
+        $driver swapMaster $master
+        estimate_parasitics -placement
+        set error [expr {abs([leaf_arrival $pins [lindex $scenes 0]] - $mean)}]
+        if {$error < $best_error} {
+          set best $master
+          set best_error $error
+        }
+      }
+      $driver swapMaster $best
+      estimate_parasitics -placement
+      puts [format "block branch leaf %s: %d sinks at %.1f ps, registers at %.1f ps, driver %s on %s, now %.1f ps" \
+        [$leaf getName] [llength $pins] $arrival $mean [$best getName] [$tap getName] \
+        [leaf_arrival $pins [lindex $scenes 0]]]
+    }
     for {set step 0} {$step < 4} {incr step} {
       set total 0.0
       foreach sink $pins {

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/figures.tcl
+source [file dirname [info script]]/block_leaves.tcl
 read_db $::env(RESULTS_DIR)/5_2_detail_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -37,6 +38,28 @@ set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 set routing 0
 
+# the level's own sinks on the blocks' clock branches, balanced on the extracted routes ahead of any repair
+# (block_leaves.tcl)
+if {[info exists ::env(CLOCK_BLOCK_INSERTION)]} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^BUFx\d+f?_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
+        lappend sizes $master
+      }
+    }
+  }
+  set pins_before [net_pins]
+  global_route -start_incremental
+  set routing 1
+  set leaf_changes [balance_block_leaves $block [lindex $::env(CLOCK_BUFFERS) 0] $sizes]
+  set report [open $figures a]
+  puts $report "eco_block_leaf_changes $leaf_changes"
+  close $report
+}
+
 # hold in a test mode first, on the paths between registers, which func cuts between its asynchronous
 # clocks, and on those from the ports that func cuts or times from another clock. The other inputs are
 # left out of this repair alone, since their hold padding would cost the functional setup that this mode
@@ -61,9 +84,11 @@ if {[info exists ::env(ECO_TEST_MODE)]} {
   set hold_slack [worst_slack -min]
   puts "eco: worst hold $hold_slack in $mode"
   if {$hold_slack < $::env(ECO_HOLD_MARGIN)} {
-    set pins_before [net_pins]
-    global_route -start_incremental
-    set routing 1
+    if {!$routing} {
+      set pins_before [net_pins]
+      global_route -start_incremental
+      set routing 1
+    }
     unset_dont_use $::env(HOLD_DELAY_CELLS)
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
     detailed_placement
