@@ -16,19 +16,19 @@ alioth_pa,bench_shift_end_ns,241111
 alioth_pa,bench_shift_start_ns,61112
 alioth_pa,bench_strip_long_entries,0
 alioth_pa,bench_strip_prims_per_kcycle,815
-alioth_pa,cell_area_um2,8300.1
-alioth_pa,core_area_um2,35361.6
-alioth_pa,die_area_um2,91445.4
-alioth_pa,excepted_endpoints,670
+alioth_pa,cell_area_um2,8344.47
+alioth_pa,core_area_um2,91352.4
+alioth_pa,die_area_um2,91557.7
+alioth_pa,excepted_endpoints,610
 alioth_pa,exceptions,13
-alioth_pa,hold_slack_ns,-0.221371
+alioth_pa,hold_slack_ns,0.004909
 alioth_pa,max_delays_ns,1
 alioth_pa,period_ns,1
-alioth_pa,power_mw,190.409
-alioth_pa,setup_slack_ns,-1.75241
-alioth_pa,synth_cells,39639
-alioth_pa,timed_endpoints,72675
-alioth_pa,wire_length_um,621389
+alioth_pa,power_mw,190.015
+alioth_pa,setup_slack_ns,0.030822
+alioth_pa,synth_cells,39537
+alioth_pa,timed_endpoints,72699
+alioth_pa,wire_length_um,626623
 pa_slice,bench_clipping_latency_max_cycles,9
 pa_slice,bench_latency_max_cycles,9
 pa_slice,bench_shift_end_ns,32100
@@ -40,7 +40,7 @@ pa_slice,excepted_endpoints,0
 pa_slice,exceptions,6
 pa_slice,hold_slack_ns,0.006628
 pa_slice,period_ns,1
-pa_slice,power_mw,37.5795
+pa_slice,power_mw,37.5484
 pa_slice,setup_slack_ns,0.022221
 pa_slice,synth_cells,7950
 pa_slice,timed_endpoints,20352
