@@ -38,28 +38,6 @@ set block [ord::get_db_block]
 set before [llength [$block getInsts]]
 set routing 0
 
-# the level's own sinks on the blocks' clock branches, balanced on the extracted routes ahead of any repair
-# (block_leaves.tcl)
-if {[info exists ::env(CLOCK_BLOCK_INSERTION)]} {
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-  set sizes {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[regexp {^BUFx\d+f?_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
-        lappend sizes $master
-      }
-    }
-  }
-  set pins_before [net_pins]
-  global_route -start_incremental
-  set routing 1
-  set leaf_changes [balance_block_leaves $block [lindex $::env(CLOCK_BUFFERS) 0] $sizes]
-  set report [open $figures a]
-  puts $report "eco_block_leaf_changes $leaf_changes"
-  close $report
-}
-
 # hold in a test mode first, on the paths between registers, which func cuts between its asynchronous
 # clocks, and on those from the ports that func cuts or times from another clock. The other inputs are
 # left out of this repair alone, since their hold padding would cost the functional setup that this mode
@@ -104,6 +82,28 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 report_figures $figures eco_before
+
+# the level's own sinks on the blocks' clock branches, balanced on the extracted routes ahead of the
+# functional repair (block_leaves.tcl)
+if {[info exists ::env(CLOCK_BLOCK_INSERTION)]} {
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^BUFx\d+f?_ASAP7_75t_(R|L|SL)$} [$master getName]]} {
+        lappend sizes $master
+      }
+    }
+  }
+  if {!$routing} {
+    set pins_before [net_pins]
+    global_route -start_incremental
+    set routing 1
+  }
+  set leaf_changes [balance_block_leaves $block [lindex $::env(CLOCK_BUFFERS) 0] $sizes]
+  set report [open $figures a]
+  puts $report "eco_block_leaf_changes $leaf_changes"
+  close $report
+}
 
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
