@@ -515,6 +515,13 @@ stitched by location after the first global placement, by the project's own
 scripts. A shift simulation of the final netlists with the four staggered
 phases flushes every chain.
 
+``scan_en`` reaches the scan flops, latches and slices through a tree of
+buffers that the stitching builds, each leaf net with at most 24 loads. The
+leaf nets are held through the clock-tree and routing repairs, which would
+merge them into larger nets, and the nets above them, which cross the whole
+strip, are left to the repair so that their slew stays within the 320 ps
+limit.
+
 
 Floorplan
 =========
@@ -761,8 +768,13 @@ Each slice pin's driver is moved up its branch and sized so that the pin
 arrives 196 ps (SS) and 103 ps (FF) before the mean arrival of the top's
 registers, which puts the slice's window over the top's own sinks. The top's
 lockup latches and the four handshake registers hang on the slices'
-branches and get buffers ahead of their leaves that bring them to the top's
-registers. The top's SRAMs take an early branch about 25 ps ahead of the
+branches. The tree stage brings each such leaf to the top registers' mean on
+the placement's wire estimates, with buffers ahead of an early leaf and a
+driver moved up the branch for a late one. The handshake registers stand in
+the band, up to 150 um from their slice's clock pin, where those estimates
+read 45 to 80 ps later than the extracted routes, so the repair on the routed
+layout balances these leaves once more on the extracted routes, to within
+10 ps of the registers' mean at SS. The top's SRAMs take an early branch about 25 ps ahead of the
 registers, for the hold of their inputs. The slice's figures include its
 port's driving cell, which the top's tree replaces, so the sum counts that
 cell's 25 to 30 ps twice and errs late.
