@@ -9,166 +9,255 @@ instances of one hardened slice ``pa_slice``, built in ASAP7 for 1.0 GHz at
 the slow corner. Its ports and behaviour are specified in *Alioth-PA
 interface*, and its floorplan and clocking in *Alioth-PA plan*.
 
+The figures below come from the release run (*Release, first run*) on commit
+4d83f28, unless another run is named. In that run the sign-off command with the release bars gave SIGNOFF PASS at both
+levels, and the project's own checks passed on the final layouts.
 
-Hand-over
-=========
 
-The Makefile builds every view below from a clean checkout with the installed
-tools.
+Views
+=====
+
+``make handoff`` builds every view below from a clean checkout with the
+installed tools, under ``build/handoff/LEVEL/``, after the routed layouts of
+both levels. Its ``MANIFEST`` gives the commit, whether the tree was clean,
+and the SHA-256 of each file. ``make check-views`` then reads each level's
+views back in a fresh timing session for every mode and corner, and fails on
+a file that does not read whole, a constraint that matches nothing or an
+endpoint that nothing constrains. It also times the top's Liberty view
+against flat timing of both levels' netlists and parasitics at the top's
+ports.
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 12 58
 
-   * - View
+   * - File
      - Level
      - Notes
-   * - abstract LEF
-     - slice
-     - outline, signal pins on the north and south edges, obstructions on
-       M1 to M6, supply pins on M6
-   * - Liberty
-     - slice
-     - one per corner, SS (0.63 V, 100 C), TT (0.70 V) and FF (0.77 V)
-   * - GDS
-     - top and slice
-     - the top with the slices and macros merged
-   * - netlists
-     - top and slice
-     - final, after any ECO, with the scan chains stitched
-   * - SPEF
-     - top and slice
-     - one per corner
-   * - SDC
-     - top and slice
-     - one set per mode, ``func``, ``shift`` and ``capture``
-   * - scripts
+   * - ``LEVEL.gds``
      - both
-     - the synthesis, floorplan, power grid, placement, clock tree, routing
-       and ECO stages that build the views
+     - the top's with the slices merged; the SRAMs are black boxes, since the
+       kit has no layout for them
+   * - ``LEVEL.lef``
+     - both
+     - abstract: outline, signal pins, obstructions, supply pins
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - both
+     - SS (0.63 V, 100 C), TT and FF, each written in a session with that
+       corner alone, from the functional constraints without the ports'
+       driving cell, so that the view's arcs hold no cell of the chip around
+       it
+   * - ``LEVEL.v``
+     - both
+     - the routed netlist, scan chains stitched
+   * - ``LEVEL_slow.spef`` and the other corners
+     - both
+     - extracted from the routed layout in a session per corner; the kit has
+       one set of extraction rules, so the three differ only in rounding
+   * - ``LEVEL.func.sdc``, ``.shift.sdc``, ``.capture.sdc``
+     - both
+     - the constraints of each mode as the timer holds them on the routed
+       layout, with each port budget's reference register named, so that they
+       read without the project's scripts
 
-The SRAM views are the kit's own ``fakeram`` models, which have a typical
-corner only, so every figure that passes through a macro is an estimate.
+The SRAM views are the kit's ``fakeram`` models, which have a typical corner
+alone, so every timing figure that passes through a macro, and every power
+figure of a macro, is an estimate.
 
 
-Clocks and resets
-=================
+Pins
+====
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 10 14 42 22
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Clock and budget (func)
+   * - north
+     - M5
+     - 1,172, 293 above each slice
+     - ``vtxI_valid``, ``vtxI_ready``, ``vtxI_data[255:0]``, ``vtxI_last``,
+       ``idxI_valid``, ``idxI_ready``, ``idxI_data[31:0]``
+     - ``clk``, 500 ps each way
+   * - south
+     - M5
+     - 195, at the centre
+     - AXI4 write master ``axi_aw*``, ``axi_w*``, ``axi_b*``, and ``rst_n``,
+       ``por_n``
+     - ``clk``, 400 ps each way; the resets are asynchronous
+   * - west
+     - M4
+     - 89, beside slice 0
+     - ``clk``, ``test_clk``, ``reg_clk``, ``reg_rst_n``, the register port
+       ``csr_*``, ``scan_in[3:0]``, ``scan_out[3:0]``, ``scan_en``,
+       ``scan_mode``
+     - ``reg_clk``, 2.25 ns each way on ``csr_*``; scan ports 4 ns each way
+       in shift and capture
+
+Every stream port has a ``BUFx4`` under its pin in the band of rows above the
+slices, and every other switching port a buffer beside its pin, so each input
+drives one cell input and each output is driven by a cell. The budgets count
+from the mean clock arrival at the block's registers behind the ports. In
+shift and capture every functional port is timed against the phase clock of
+the register behind it, with 4 ns each way: a slice's stream ports against
+that slice's phase, the AXI and reset ports against phase 0.
+
+The slice's own pins, which only the top uses, are on M5: the vertex and
+index ports on its north edge, the primitive, position, configuration,
+status, reset, clock and scan ports on its south edge. Its ``vtx_*`` and
+``idx_*`` ports have 650 ps each way against its clock pin, its other ports
+700 ps, and in capture at most 350 ps inside the slice.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
 
    * - Port
      - Edge
      - Frequency
      - Notes
    * - ``clk``
-     - south, centre
+     - west, above ``test_clk``
      - 1.0 GHz
-     - core clock, at most 600 ps of insertion to any register or macro
+     - core clock of the top and the slices
    * - ``reg_clk``
-     - west, above the strip
+     - west
      - 200 MHz
      - register port, asynchronous to ``clk``
    * - ``test_clk``
-     - west, above the strip
+     - west
      - 400 MHz
      - test only, divided inside into four 100 MHz shift phases
-   * - ``rst_n``, ``por_n``
-     - south, centre
-     - asynchronous
-     - core resets, synchronized inside
-   * - ``reg_rst_n``
-     - west, above the strip
-     - asynchronous
-     - register-domain reset, synchronized inside
-
-``por_n`` is connected to the memory fabric's power-on reset, because it
-resets the AXI master at once. ``rst_n`` lets the AXI master complete its
-bursts before it enters reset, so it may be used at any time. The length of
-each reset pulse is given in *Alioth-PA interface*, section Resets.
 
 The shader clusters and the memory fabric balance their registers to the
-block's insertion delay. The port budgets count from the mean clock arrival at
-the block's registers behind the ports.
+block's insertion. The figures are those of the project's clock check on the
+final layouts, with extracted wires, over every flop, latch and macro clock
+pin.
 
 .. list-table::
    :header-rows: 1
+   :widths: 46 18 18 18
 
    * - Figure
      - Limit
-     - Estimate
-     - Measured
-   * - core clock, block pin to any register or macro
-     - 600 ps
-     - about 500 ps
-     - 230 to 433 ps at SS (run top_route_1)
-   * - core clock skew across the block
-     - 100 ps
+     - SS
+     - FF
+   * - ``clk`` pin to the slices' clock pins
      -
-     - 203 ps at SS, open (run top_route_1)
-   * - shift clocks, ``test_clk`` to any register
+     - 260 to 277 ps
+     - 156 to 182 ps
+   * - core clock insertion, any flop, latch or SRAM of the block
+     - 600 ps
+     - 507 ps
+     - 311 ps
+   * - core clock insertion inside a slice, from its pin
+     - 350 ps
+     - 230 ps
+     - 127 ps
+   * - skew within the top
+     - 80 ps
+     - 75 ps
+     - 55 ps
+   * - skew within a slice
+     - 80 ps
+     - 64 ps
+     - 42 ps
+   * - skew across the block
+     - 100 ps
+     - 84 ps
+     - 71 ps
+   * - shift clock insertion from ``test_clk``
      - 710 ps
-     - 620 to 700 ps
-     - 922 ps at SS, open (run top_route_1)
+     - 643 ps
+     - 380 ps
+   * - clearance between shift phases
+     - 2 ns
+     - 2.394 ns
+     - 2.425 ns
+   * - ``reg_clk`` to the register bridge's flops
+     -
+     - mean 213 ps
+     -
+
+``clk`` and ``test_clk`` run together down the west margin to one root at the
+strip's north-west corner, where the shift-clock divider and the six clock
+multiplexers stand. A slice's clock pin leads the top's registers by the
+slice's own insertion, so that the slice's registers and the top's fall in
+one window.
 
 
-Port timing
-===========
+Resets
+======
 
-.. list-table:: Block ports
+Each reset is held low for at least four cycles of its domain's clock, with
+the clock running. Each is synchronized inside by two flops in its own
+domain, except while ``scan_mode`` is high, when the tester drives the
+synchronized resets from the ports.
+
+.. list-table::
    :header-rows: 1
+   :widths: 12 44 44
 
-   * - Ports
-     - func
-     - shift
-     - capture
-   * - ``vtxI_*``, ``idxI_*``
-     - 500 ps each way
-     - not timed
-     - 4 ns each way
-   * - ``axi_*``
-     - 400 ps each way
-     - not timed
-     - 4 ns each way
-   * - ``csr_*``
-     - 2.25 ns each way
-     - not timed
-     - 4 ns each way
-   * - ``scan_in``, ``scan_out``
-     - not timed
-     - 4 ns each way
-     - 4 ns each way
+   * - Reset
+     - Alone, it does this
+     - Note for the chip
+   * - ``rst_n``
+     - resets the core, the slices and the register file; stream ports and
+       register accesses wait; the AXI master first completes every accepted
+       burst and takes every response
+     - may be used at any time
+   * - ``por_n``
+     - as ``rst_n``, but the AXI master drops its VALIDs and forgets every
+       outstanding burst at once
+     - joined to the memory fabric's power-on reset
+   * - ``reg_rst_n``
+     - resets the host side of the register bridge; the core keeps running
+     - an access in flight may or may not complete
 
-In capture each functional port is timed against the phase of the register
-behind it. ``scan_en`` and ``scan_mode`` are static and set by case analysis.
-
-.. list-table:: Slice ports
-   :header-rows: 1
-
-   * - Ports
-     - func
-     - shift
-     - capture
-   * - ``vtx_*``, ``idx_*``
-     - 650 ps each way
-     - not timed
-     - at most 350 ps inside the slice, as in func
-   * - other functional ports
-     - 700 ps each way
-     - not timed
-     - at most 350 ps inside the slice, as in func
-   * - ``scan_in``, ``scan_out``
-     - not timed
-     - 4 ns each way
-     - not timed
-
-The slice budgets are against the slice's own clock pin.
+*Alioth-PA interface*, section Resets, gives the behaviour in full.
 
 
-Scan
+Test
 ====
 
-The block has four chains. Chain *j* runs from ``scan_in[j]`` through the top
-and slices 0 to 3 to ``scan_out[j]``, and its length comes with the netlists.
+The block has four scan chains. Chain *j* runs from ``scan_in[j]`` through the
+top's own flops (phase 0), slice 0 (phase 0), slice 1 (phase 1), slice 2
+(phase 2) and slice 3 (phase 3) to ``scan_out[j]``, with a lockup latch at
+each phase crossing and wherever a chain passes between the top's core and
+register-port trees. Each slice's handshake register at the top shifts on
+that slice's phase, just ahead of the slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - chains
+     - 4, ``scan_in[j]`` to ``scan_out[j]``
+   * - flops a chain, the whole block
+     - 5,473, 5,479, 5,479, 5,475
+   * - of these, at the top
+     - 2,801, 2,803, 2,803, 2,799
+   * - of these, in each slice
+     - 668, 669, 669, 669
+   * - lockup latches
+     - 5 a chain, 20 in all
+   * - shift clock
+     - ``test_clk`` at up to 400 MHz, each phase at 100 MHz
+   * - shift simulation of the routed netlists, four phases
+     - every chain loaded and unloaded with no mismatch
+   * - ``scan_en`` tree
+     - at most 24 loads a net
+
 The tester runs this sequence:
 
 #. With ``scan_mode`` and ``scan_en`` low, it gives at least two ``test_clk``
@@ -176,66 +265,92 @@ The tester runs this sequence:
 #. It stops ``test_clk``.
 #. It raises ``scan_mode`` and ``scan_en``.
 #. It restarts ``test_clk``. Edge *m* from the restart raises phase *m* mod
-   4, and every four edges shift each chain by one bit.
+   4, so phases 0, 1, 2 and 3 rise in chain order, 2.5 ns apart, and every
+   four edges shift each chain by one bit.
 #. For a capture it stops ``test_clk`` after a multiple of four cycles, lowers
-   ``scan_en``, gives four cycles, stops again, raises ``scan_en`` and
-   restarts to unload.
+   ``scan_en``, gives four cycles, in which phases 0 to 3 each capture once in
+   that order, stops again, raises ``scan_en`` and restarts to unload.
 
-``scan_en`` and ``scan_mode`` change only while ``test_clk`` is stopped. While
-``scan_mode`` is high the resets come straight from their ports, and the AXI
-and vertex-side outputs follow the scan data, so the chip keeps the memory
-fabric and the shader clusters away from them in test.
+``scan_en`` and ``scan_mode`` change only while ``test_clk`` is stopped; they
+are held by case analysis in every mode and never timed. While ``scan_mode``
+is high the resets come straight from their ports, and the AXI and
+vertex-side outputs follow the scan data, so the chip keeps the memory fabric
+and the shader clusters away from them in test.
 
 
 Power
 =====
 
-Bumps sit on a 50 um pitch, alternating VDD and VSS, fed on M9, with the VDD
-bumps over the slices' macro columns. The static IR-drop limit is 3% per rail
-at 1.25 times the power of each workload, shared at the measured power as 2.1%
-for the top and 0.3% inside a slice.
+Supply enters on the M9 mesh from bumps on a 50 um pitch, alternating VDD and
+VSS, 8 x 5 over the die, with 12 of the 20 VDD bumps over the slices' macro
+columns (``flow/alioth_pa.bumps.toml``, made from the top's grid by
+``flow/bump_map.py``). Each bump is modelled as the points of the M9 straps
+under its 16 um pad. The top's abstract gives VDD and VSS as pins of the M8
+and M9 mesh. A slice brings its supply out as pins on M6, which the top's M7
+straps join to the mesh.
+
+The static IR-drop limit is 3% per rail at 1.25 times each workload's power,
+so 2.4% at the measured power, shared as 2.1% for the top's grid down to the
+slice pins and 0.3% inside a slice.
 
 .. list-table::
    :header-rows: 1
+   :widths: 46 18 18 18
 
    * - Figure
-     - Estimate
-     - Measured
-   * - die
-     - 450 x 225 um
-     - 381.83 x 239.49 um (run top_route_1)
-   * - bumps
-     - 8 x 4, 16 VDD
-     - 8 x 5, 20 VDD, 12 of them over the macro columns (``flow/alioth_pa.bumps.toml``)
-   * - power, small-triangle list stream at full rate
-     - about 110 mW, 83 mW of it SRAM
-     - 190.4 mW, 178.3 mW of it the slices and SRAMs (run top_route_1)
-   * - power, scan shift with 50% data toggling
-     - below the functional figure, SRAM figures included
-     - 169.1 mW, each slice counted at its functional 37.6 mW (run top_route_1)
-   * - power per VDD bump, functional
-     - about 7 mW
-     - 9.5 mW over 20 VDD bumps (run top_route_1)
-   * - worst static IR drop, top and slice, functional
-     - within 2.1% and 0.3%
-     - 2.82% and 0.21% on VDD (runs top_route_1 and slice_route_4)
-   * - worst static IR drop, top and slice, shift
-     - within 2.1% and 0.3%
-     - 2.74% and 0.10% on VDD (runs top_route_1 and slice_route_4)
+     - Limit
+     - Functional
+     - Shift
+   * - power, whole block
+     -
+     - 190.1 mW
+     - 105.2 mW
+   * - power, one slice
+     -
+     - 37.56 mW
+     - 21.66 mW
+   * - static drop at the top, VDD
+     - 2.1%
+     - 1.28%
+     - 0.73%
+   * - static drop at the top, VSS
+     - 2.1%
+     - 1.40%
+     - 0.80%
+   * - static drop inside a slice, VDD
+     - 0.3%
+     - 0.23%
+     - 0.10%
+   * - static drop inside a slice, VSS
+     - 0.3%
+     - 0.19%
+     - 0.10%
 
-The SRAM power is taken from fixed figures per macro (3.0 mW for a 64x256,
-1.5 mW for a 256x64, 2.5 mW for a 256x128, each at 1 GHz) and added to every
-instance in both workloads.
+The functional workload is the small-triangle list stream at full rate and
+the shift workload scan shift with 50% data toggling. The SRAMs count at the
+requirements' fixed figures (3.0 mW for a 64x256, 1.5 mW for a 256x64,
+2.5 mW for a 256x128, at 1 GHz) in both workloads, which overstates shift. At
+the top each slice counts at its own sign-off power: the functional run's in
+the functional workload, and the shift run's figure of 21.65 mW,
+typed into ``signoff/alioth_pa_shift.toml``, in the shift workload; the release
+run measured 21.66 mW for the slice in that workload.
 
 
-Open items
-==========
+What was not checked
+====================
 
-* The top misses its 2.1% share of static drop in both workloads, and the
-  clock skew and shift-clock insertion budgets; ``signoff/pending`` has the
-  figures.
-* The vertex and index ports reach the slices over wire alone, and sign-off
-  asks for a buffer at every switching port, so their place and budgets may
-  still change.
-* The block is not signed off until one sign-off run passes at every level;
-  the slice passes, the top does not yet.
+* The SRAMs have typical views alone, so their timing is derated by 10% at
+  every corner and their power is a fixed figure: every figure through a
+  macro is an estimate.
+* The GDS holds the SRAMs as black boxes, so DRC and LVS do not see inside
+  them.
+* Dynamic IR drop and electromigration were not analysed; the kit gives no
+  current limits.
+* The hand-off check times the top's Liberty view against flat timing in the
+  functional mode alone. In the release run 8 of 2,304 port checks at SS
+  differ by more than 5% of the period, all at ``scan_out[3:0]``, where the
+  view reads up to 66.6 ps more slack than flat timing (66.6 ps of hold and
+  63.5 ps of setup at ``scan_out[3]``); at FF none does. The scan outputs are
+  timed in shift and capture, where sign-off passes them.
+* The seven mutants that survive at the top's bench are listed in the README;
+  they got no better test in this release.

@@ -724,17 +724,16 @@ so that the shader clusters and the memory fabric can balance to it, and
 within 350 ps of the slice's clock pin inside a slice. Skew is at most 100 ps
 across the block and 80 ps within a level, counted over every flop, latch and
 macro clock pin. The slice's own tree spreads its sinks over 64 ps at SS
-(166 to 229 ps after its pin, macros first), so across the block the four
+(166 to 230 ps after its pin, macros first), so across the block the four
 slice pins may lie at most about 36 ps apart, and the top's own sinks must
 fall inside the slices' window.
 
-The split below is measured on the routed top with extracted wires. ``clk``
-and ``test_clk`` enter together on the west edge and run 146 um down the
-margin beside slice 0 to the clock root at the strip's north-west corner,
-which takes 44 ps at SS. The tree is built of low-threshold buffers. Slice 3's
-branch is the longest, about 330 um to its pin, and sets the insertion. The
-near branches wait at the root, so at SS the core multiplexer's input sees
-``clk`` at 180 ps and slice 3's at 77 ps.
+The split below is measured by the project's clock check on the routed top
+and slice of the release run (*Release, second run*), with extracted wires.
+``clk`` and ``test_clk`` enter together on the west edge and run 146 um down
+the margin beside slice 0 to the clock root at the strip's north-west corner.
+The tree is built of low-threshold buffers. Slice 3's branch is the longest,
+about 330 um to its pin, and the near branches wait at the root.
 
 .. list-table::
    :header-rows: 1
@@ -743,26 +742,41 @@ near branches wait at the root, so at SS the core multiplexer's input sees
      - SS
      - FF
    * - ``clk`` pin to the four slice clock pins
-     - 269 to 277 ps
-     - 158 to 177 ps
-   * - inside a slice, pin to its sinks
-     - 166 to 229 ps
-     - 84 to 126 ps
+     - 260 to 277 ps
+     - 156 to 182 ps
+   * - inside a slice, pin to its sinks (SRAMs first)
+     - 166 to 230 ps
+     - 85 to 127 ps
+   * - ``clk`` pin to the sinks of the four slices
+     - 426 to 507 ps
+     - 240 to 310 ps
    * - ``clk`` pin to the top's own registers and latches
-     - 459 to 497 ps
-     - 266 to 305 ps
+     - 440 to 498 ps
+     - 259 to 311 ps
+   * - of these, the handshake registers
+     - 445 to 457 ps
+     - 261 to 283 ps
+   * - of these, the lockup latches on the slices' branches
+     - 450 to 488 ps
+     - 259 to 285 ps
    * - ``clk`` pin to the top's SRAMs
-     - 452 to 464 ps
-     - 278 to 287 ps
+     - 423 to 489 ps
+     - 256 to 302 ps
    * - core insertion, any sink
-     - 511 ps
-     - 306 ps
+     - 507 ps
+     - 311 ps
+   * - skew within the top, over every sink
+     - 75 ps
+     - 55 ps
+   * - skew across the block
+     - 84 ps
+     - 71 ps
    * - ``test_clk`` pin to the divider's flops
-     - 75 to 114 ps
-     - 44 to 65 ps
-   * - ``test_clk`` pin through the divider to the multiplexers
-     - 204 to 304 ps
-     - 111 to 162 ps
+     - 91 to 110 ps
+     - 53 to 63 ps
+   * - ``test_clk`` pin through the divider to any register
+     - at most 643 ps
+     - at most 380 ps
 
 Each slice pin's driver is moved up its branch and sized so that the pin
 arrives 196 ps (SS) and 103 ps (FF) before the mean arrival of the top's
@@ -786,11 +800,12 @@ Every shift clock reaches its registers within 710 ps of ``test_clk``,
 through the divider. Each phase's arrivals must end at least 2 ns before the
 next phase's begin. A register's shift insertion is its functional insertion
 plus the divider's path to its multiplexer less the ``clk`` path to the same
-input. With both clocks entering at one root that difference is 124 to 127 ps
-at SS (57 to 65 ps at FF), and the shift clocks reach their registers at most
-653 ps after ``test_clk`` at SS. The phases are 2.5 ns apart, and each
-phase's arrivals spread over about 100 ps at SS, so each ends at least
-2.39 ns before the next begins.
+input. With both clocks entering at one root, phase 0 reaches the top's
+sinks 550 to 639 ps after ``test_clk`` at SS where ``clk`` reaches them 423 to
+498 ps after its pin, and in the release run the shift clocks reach their registers
+at most 643 ps after ``test_clk`` at SS (380 ps at FF). The phases are 2.5 ns
+apart, and each phase's arrivals spread over at most 89 ps at SS, so each
+ends at least 2.394 ns before the next begins (2.425 ns at FF).
 
 With ``clk`` at the south centre instead, a tree of the same buffers reached
 every sink within 418 ps but the shift clocks only at 871 ps, since

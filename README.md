@@ -9,99 +9,127 @@ a 128-bit AXI4 write master. The block is built in ASAP7 with its core clock at 
 corner (SS, 0.63 V, 100 C), as four copies of one hardened slice (`pa_slice`) under a top
 (`alioth_pa`), and is signed off in three modes: `func`, `shift` and `capture`.
 
-![The routed top: four slices in a row along the north, the strip below them with a staging SRAM and a column of two tile-state banks at each end](doc/images/alioth_pa_routed.png)
+![The routed top: four slices in a row along the north, the band of port buffers above them, and the strip below them with a staging SRAM and a column of two tile-state banks at each end](doc/images/alioth_pa_routed.png)
 
-The picture is the routed top of run *top_route_1*; `doc/images/pa_slice_routed.png` is the routed
-slice of run *slice_route_4*. Both are drawn by `flow/picture.py`, cells and macros without wires.
-
-## Targets and results
-
-Figures come from the runs named, built from commit 70f6589, whose layout inputs are those of the
-commit that carries this table, unless another commit is given. Run records are in `runs/`, and
-`runs/signoff.csv` holds the recorded sign-off figures.
-
-| Target | Limit | Measured | Source |
-| --- | --- | --- | --- |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice_route_4 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed, 7 failed (equiv, rtl, ir, drc, slack, electrical, sdc) | top_route_1 |
-| primitives per 1,000 cycles, workload | at least 1000 | 1002 | top bench `+test=workload`, top_route_1 sign-off |
-| index to primitive latency | at most 10 cycles | 9 | slice bench `+test=latency`, slice_route_4 |
-| slice setup and hold at SS, TT, FF | at least 0 | +11.0 ps; +9.3, +9.7, +6.4 ps | slice_route_4, sign-off, every mode |
-| top setup in func at SS | at least 0 | -81.7 ps at one end, the scan input to an SI pin; +66.8 ps over every other end | top_route_1, sign-off |
-| top hold in func | at least 0 | +22.3, +15.2, +7.1 ps at SS, TT, FF | top_route_1, sign-off |
-| top setup and hold in shift and capture | at least 0 | -1.74 ns setup, one end; -221 ps hold, 222 ends | top_route_1, sign-off |
-| flat timing, func, every corner | at least 0 | setup -68.1 ps at the same one end, hold +8.4, +9.0, +6.5 ps | `make alioth_pa-flat`, top_route_1 |
-| routing markers, DRC, LVS | 0, 0, passes | slice 0, 0, passes; top 0, 4,445 markers in two rules, all in the power grid's via stacks, LVS passes; with the grid's M7 straps the top's DRC passes | sign-off; the grid change in top_grid_1, `--only drc,grid,routing` |
-| ports with a buffer | every switching port | slice all; top misses the 1,172 stream ports | sign-off electrical |
-| core clock insertion from the block pin | at most 600 ps | 230 to 433 ps at SS | `make alioth_pa-clocks` on the routed top |
-| core clock insertion inside a slice | at most 350 ps | 148 to 234 ps at SS | `make pa_slice-clocks` on the routed slice |
-| clock skew within a level, at SS | at most 80 ps | slice 86 ps (38 over flops), top 190 ps (99 over flops) | the same |
-| clock skew across the block, at SS | at most 100 ps | 203 ps | `make alioth_pa-clocks` |
-| shift clock insertion from `test_clk` | at most 710 ps | 922 ps at SS | the same |
-| separation of shift phases | at least 2 ns | 2.29 ns at SS, 2.40 ns at FF | the same |
-| SLVT share | at most 28% | slice 9.9%, top 16.4% | `make LEVEL-vt` on the final DEFs |
-| scan chain balance | within 10% of the mean | slice 0.1%, top 0.0% | `make LEVEL-chains` |
-| scan shift simulation of the final netlists | every chain flushed | passes: slice 668 to 669 flops, block chains 5,473 to 5,478 | `make LEVEL-scan SCAN_STAGE=final` |
-| four-state reset, no unknown control output | passes | passes at both levels, RTL and netlist | `make LEVEL-reset` |
-| slice utilization at the floorplan | 52% | 48.1% | slice_route_4 |
-| channels between slices | at most 12 um | 10.42 um | top_route_1 |
-| static IR drop, functional workload | slice 0.3%, top 2.1% | slice 0.21%, top 2.82% VDD and 2.56% VSS | sign-off ir |
-| static IR drop, shift workload | slice 0.3%, top 2.1% | slice 0.10%, top 2.74% VDD and 2.53% VSS | `signoff/LEVEL_shift.toml`, power and ir |
-| power, functional and shift workload | | slice 37.6 and 21.7 mW, top 190.4 and 169.1 mW, each slice counted at its functional 37.6 mW | the same |
-| line and branch coverage | at least 90% | slice 100 and 100%, top 99.9 and 99.5% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 86.7 and 85% | sign-off mutants |
-| placed cells | about 110,000 | 51,838 at the top and 10,709 in each slice, 94,674 in all | top_route_1, slice_route_4 |
-
-Other throughput figures of the top bench (top_route_1 sign-off): strips 815, a mesh on about two tiles a
-primitive 951, a mesh with a quarter culled 799, and fresh tiles 419 primitives per 1,000 cycles. The
-strip is bounded by its one index word per vertex, and the fresh-tile frames by the output bandwidth
-of primitives that share no vertex.
+The picture is the routed top of the release run, cells and macros without wires; the slice's is
+`doc/images/pa_slice_routed.png`. The static drop maps of the top in the functional and shift
+workloads, each rail at the scale of the top's 2.1% share, are `doc/images/alioth_pa_ir_func.png`
+and `doc/images/alioth_pa_ir_shift.png`; a slice is one node of that analysis, so its footprint
+shows one figure.
 
 ## Status
 
-The slice is signed off: a whole `signoff run` on `pa_slice` gives SIGNOFF PASS (run slice_route_4).
-The top is routed to GDS with the slice's routed views and GDS merged in, and a whole `signoff run` on
-`alioth_pa` gives SIGNOFF FAIL. Every failing item stands in `signoff/pending` with its figure, and
-`runs/top_route_1.rst` counts them by class. This is the baseline for closure.
+**Signed off at both levels.** In the release run, the sign-off command with the release bars gives
+SIGNOFF PASS on `pa_slice` (29 checks passed) and on `alioth_pa` (30 checks passed), both shift
+workloads pass power and static drop at both levels, and the project's own checks pass on the final
+layouts: the shift simulation of the routed netlists through every chain with the staggered phases, the four-state reset of the RTL and netlists, flat timing of the top with the slices in every mode and corner, clock insertion, skew and phase separation, chain balance, SLVT share, and the floorplan and scan target checks. `signoff/pending` is empty. What was not checked, and the figures that are estimates,
+are listed under *Not checked* below.
 
-The RTL is frozen at commit c4093bb: every file under `rtl/` and `models/` is as it was there. The
-routed runs of both levels call for no RTL change: in func at SS every path between registers meets
-setup by sign-off, the worst with 66.8 ps, and every miss above lies in the constraints, the ports or
-the grid. A later RTL change needs a reason from a report, a review or a failing test.
+## Release 1.0
 
-Open, each with its figure in `signoff/pending`:
+The release is tagged `v1.0`. Its figures come from the release run, *Release, second run* among
+the run records, on commit 4d83f28: a fresh clone with an empty `build/`, where
+`make signoff THREADS=8 SIGNOFF_OPTIONS=--release` rebuilt both levels from the RTL to GDS and ran
+the sign-off command in full with the release bars on each level, then the shift workload's power and
+drop, then the project's own checks on the final layouts. `make handoff` and `make check-views`
+followed in the same clone. The pictures were drawn from that run's layouts by `flow/picture.py` and
+`flow/ir_picture.py`.
 
-- The top's 1,172 vertex and index ports reach the slices over wire alone, as the plan has them, and
-  sign-off asks for a buffer at every switching port.
-- In shift and capture the stream ports count from the ideal edge of the slice's phase, since the mean
-  arrival that the constraints take sees no register of a slice's clock at the top; their hold misses
-  by up to 221 ps. `vtxN_valid` also reaches a top register on phase 0, which misses setup by 1.74 ns
-  against the 4 ns budget on phase N.
-- The scan input's path to its first flop misses setup in func by 81.7 ps at SS.
-- The top's equivalence and RTL checks find the slices' scan inputs rewired by the stitching. The
-  sign-off command's `[[inserted]]` key takes top ports alone and refuses a slice pin, so these rows
-  are marked `tool:`, and the scan shift simulation of the final netlists, which flushes every chain
-  through those pins, stands in for them.
-- Static IR drop at the top is 2.82% against 2.1%: the M8 and M9 mesh needs more metal.
-- The power grid's via stacks from M6 to M9 broke two rules, M7.W.2 and V6.S.1-2-3, with 4,445
-  markers in run top_route_1. The grid now has M7 straps and passes DRC (run top_grid_1), but a whole
-  sign-off run of the top has not been made with it, and by the flow's own timing two register paths
-  then miss setup at SS by 2.7 and 1.8 ps.
-- Clock skew is over its budget at the top (190 and 203 ps) and in the slice (86 ps), where the
-  SRAMs' early branches count, and the shift clocks reach the top's registers in 922 ps against 710.
-- Repair after routing gives the scan enable tree up to 47 loads a net against 24 at both levels.
-- The slice starts at 48.1% utilization, since its six SRAMs bound the outline.
+What the release holds: the RTL, the bench and reference model, the constraints of both levels in the
+three modes, the layout flow and its checks, and the scripts that build the hand-off views (GDS of
+both levels with the slices merged into the top, LEF abstracts, Liberty for SS, TT and FF, routed
+netlists, SPEF for each corner and the constraints of each mode, under `build/handoff/LEVEL/` with a
+manifest of SHA-256 sums). None of the built files is committed: `make handoff` makes them from a
+clean checkout with the installed tools. *Alioth-PA integration notes* give
+the pins, clocks, test protocol, resets, supplies and the views.
+
+How to rebuild it: `make signoff` (2 hours 50 minutes on 8 threads in the release run, most of it the
+sign-off command at the top), then `make handoff` and `make check-views` (4 minutes together).
+
+Open items: seven mutants survive at the top's bench and have no better test yet, though the sign-off
+bars on mutants are met; they, the estimates and the checks that were not made are listed under
+*Not checked*.
+
+## Targets and results
+
+Figures come from the release run on commit 4d83f28 unless another run is named; the commits after
+it that carry this table change only documents, pictures and run records. Run records are in `runs/`, `runs/runs.rst` is the run table, and `runs/signoff.csv` holds the recorded sign-off
+figures.
+
+| Target | Limit | Measured | Source |
+| --- | --- | --- | --- |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed | release run |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed | release run |
+| primitives per 1,000 cycles, workload | at least 1000 | 1002 | top bench `+test=workload` under sign-off |
+| index to primitive latency | at most 10 cycles | 9 | slice bench under sign-off |
+| slice setup at SS; hold at SS, TT, FF, every mode | at least 0 | +31.9 ps; +27.6, +17.7, +7.5 ps | sign-off slack |
+| top setup in func at SS; hold at SS, TT, FF | at least 0 | +18.2 ps; +28.0, +18.0, +7.2 ps | sign-off slack |
+| top setup in shift and capture at SS; hold | at least 0 | +1,340 ps; +28.0, +18.0, +7.2 ps | sign-off slack |
+| flat timing of the top with the slices' netlists, every mode and corner | at least 0 | setup +6.2 ps in func at SS, +1,344 ps in shift and capture; hold +24.6, +17.5, +6.5 ps at SS, TT, FF in func, +28.3, +17.5, +6.0 ps in shift and capture | `make alioth_pa-flat` |
+| routing markers, DRC, LVS | 0, 0, passes | 0, 0 and passes at both levels | sign-off routing, drc, lvs |
+| ports with a buffer | every switching port | all, at both levels | sign-off electrical |
+| core clock insertion from the block pin | at most 600 ps | 507 ps at SS, 311 ps at FF | `make alioth_pa-clocks` |
+| core clock insertion inside a slice | at most 350 ps | 166 to 230 ps at SS, 85 to 127 ps at FF | `make pa_slice-clocks` |
+| clock skew within a level, at SS and FF | at most 80 ps | top 75 and 55 ps (58 and 52 over flops and latches alone); slice 64 and 42 ps | `make LEVEL-clocks` |
+| clock skew across the block, at SS and FF | at most 100 ps | 84 and 71 ps | `make alioth_pa-clocks` |
+| shift clock insertion from `test_clk`, at SS and FF | at most 710 ps | 643 and 380 ps | the same |
+| separation of shift phases, at SS and FF | at least 2 ns | 2.394 and 2.425 ns | the same |
+| SLVT share | at most 28% | slice 9.5%, top 6.9% | `make LEVEL-vt` on the final DEFs |
+| scan chain balance | within 10% of the mean | slice 668 to 669 flops, 0.1%; top 2,799 to 2,803 flops, 0.1% | `make LEVEL-chains` |
+| scan shift simulation of the final netlists | every chain flushed | passes: slice chains 668 to 669 flops, block chains 5,473 to 5,479 flops through the top, the slices and 20 lockup latches | `make LEVEL-scan SCAN_STAGE=final` |
+| four-state reset, no unknown control output | passes | passes at both levels, RTL and synthesized netlist | `make LEVEL-reset` |
+| scan enable tree | at most 24 loads a net | 24 at most at both levels, on the final DEFs | `make LEVEL-targets` |
+| slice utilization at the floorplan | 52% (the project's check allows 2 points either way) | 51.6% (the gaps between macro rows counted as free area; 52.4% without them) | `make pa_slice-targets`; *Slice floorplan, third run* |
+| channels between slices | at most 12 um | 10.37 um | `make alioth_pa-targets` |
+| die area (outline goals) | slice at most 12,300 um2, top at most 93,000 um2 | 12,002 um2 (84.672 x 141.75 um) and 91,558 um2 (380.16 x 240.84 um) | sign-off goals |
+| static IR drop, functional workload | slice 0.3%, top 2.1% | slice 0.23% VDD, 0.19% VSS; top 1.28% VDD, 1.40% VSS | sign-off ir |
+| static IR drop, shift workload | slice 0.3%, top 2.1% | slice 0.10% VDD, 0.10% VSS; top 0.73% VDD, 0.80% VSS | `signoff/LEVEL_shift.toml`, power and ir |
+| power, functional and shift workload | | slice 37.56 and 21.66 mW; top 190.1 and 105.2 mW, each slice counted at its own figure of the workload | sign-off power |
+| line and branch coverage | at least 90% | slice 100 and 100%, top 99.9 and 99.5% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 86.7 and 85.0% | sign-off mutants |
+| placed cells | about 110,000 | 51,472 at the top and 10,824 in each slice, 94,768 in all | sign-off placement |
+
+Other throughput figures of the top bench: strips 815, a mesh on about two tiles a primitive 951, a
+mesh with a quarter culled 799, and fresh tiles 419 primitives per 1,000 cycles. The strip is bounded
+by its one index word per vertex, and the fresh-tile frames by the output bandwidth of primitives that
+share no vertex.
+
+The slice's utilization of 51.6% is the best of three floorplans (*Slice floorplan, third run*): its
+six SRAMs fix the outline's height, and the channel between the macro columns cannot narrow below the
+width that tapped rows and the macros' pin access need.
+
+## Not checked
+
+- The SRAMs are the kit's `fakeram` models with a typical view alone. Their timing is derated by 10%
+  at every corner and their power is the requirements' fixed figure, so every path through a macro and
+  every power and drop figure is an estimate. The GDS holds them as black boxes, so DRC and LVS do not
+  see inside them.
+- Dynamic IR drop and electromigration were not analysed; the kit gives no current limits.
+- The hand-off check compares the top's Liberty view with flat timing in the functional mode alone.
+- Seven mutants survive at the top's bench in the release run (four of 30 drawn over all the logic and
+  three of 20 drawn over the control logic; the bars are 85% and 70%). They were not given better
+  tests in this release, and stay listed here:
+  - `rtl/slice/pa_assembler.sv:111`, `batch_end2` stuck at 0 in `valid2 | batch_end2` (slice 1's
+    `stage_busy`);
+  - `rtl/top/pa_stream_primitive.sv:72`, the condition `offset + 4'(k) == 4'(i)` stuck at 1, and the
+    value after it stuck at 0 (`held_load`);
+  - `rtl/slice/pa_slice.sv:230`, `!read_batch_end` stuck at 1 (slice 2's `status_idle`);
+  - `rtl/top/pa_position_intake.sv:106`, `last_grant[0]` stuck at 1;
+  - `rtl/top/pa_tile_write_buffer.sv:181`, the port pick's condition stuck at 0;
+  - `rtl/top/pa_binner_setup.sv:219`, the entry FIFO's reset stuck at 1 (`vector_valid`).
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
 | `make ci` (what `bash .ci/run` calls) | the test command: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), synthesis, the slice's layout through detailed placement, its equivalence with the RTL, early sign-off of both levels and the floorplan and scan target check |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command in full on each level and on the shift workload for power and drop, then the project's own checks on the final layouts and the flat timing; every step runs and a line each reports it |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command in full on each level and on the shift workload for power and drop, then the project's own checks on the final layouts and the flat timing; every step runs and a line each reports it. `SIGNOFF_OPTIONS=--release` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make handoff`, `make check-views` | the hand-off views of both levels, and their read-back in fresh timing sessions |
 | `make synth` | synthesis of both levels |
 | `make pa_slice-final pa_slice-gds pa_slice-views` | the slice's routed database, GDS and views |
 | `make alioth_pa-final alioth_pa-gds` | the top's routed database and GDS, on the slice's views |
 | `make LEVEL-scan`, `LEVEL-reset`, `LEVEL-clocks`, `LEVEL-chains`, `LEVEL-vt`, `LEVEL-targets`, `alioth_pa-flat` | the project's own checks |
+| `make LEVEL-routed_picture` | the layout picture of a routed level |
 
 The design is judged by the machine's `signoff` command, which the project needs beside the design
 tools; only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence
@@ -110,13 +138,13 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 
 | Folder | Contents |
 | --- | --- |
-| `doc/` | plan (the specification with its floorplan and clocking), interface, design review, integration notes |
+| `doc/` | plan (the specification with its floorplan and clocking), interface, design review, integration notes, pictures |
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/`, `top/` |
 | `models/` | behavioural models of the three SRAM macros |
 | `model/` | bit-accurate reference model and the case generator |
 | `tb/`, `tests/` | testbenches, generated cases, scan shift and reset checks |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, repair, picture and check scripts |
-| `tools/` | make include, synthesis script, equivalence job |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, repair, hand-off, picture and check scripts |
+| `tools/` | make include, synthesis script, equivalence job, the tool versions and steps |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending items, design descriptions |
 | `runs/` | run table, run records and recorded sign-off figures |
