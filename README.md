@@ -27,7 +27,8 @@ are listed under *Not checked* below.
 
 ## Release 1.0
 
-The release is tagged `v1.0`. Its figures come from the release run, *Release, second run* among
+The release is tagged `v1.0`, on the commit that carries this note, whose build inputs equal those of
+commit 4d83f28. Its figures come from the release run, *Release, second run* among
 the run records, on commit 4d83f28: a fresh clone with an empty `build/`, where
 `make signoff THREADS=8 SIGNOFF_OPTIONS=--release` rebuilt both levels from the RTL to GDS and ran
 the sign-off command in full with the release bars on each level, then the shift workload's power and
