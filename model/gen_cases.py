@@ -442,6 +442,35 @@ def case_errors(generator):
     return [mesh_frame(generator, 8, bands=1)]
 
 
+def backlog_frame(generator, first):
+    # eight batches of small mesh triangles. Batch 0 is held back by the bench before its last word, so
+    # slices 1 to 3 fill their primitive queues behind it; batch s of those slices (1 to 3) has first + s - 1
+    # triangles and ends in a strip word that completes no primitive, so its null batch-end primitive
+    # passes the assembler's stages while the queue reaches its bound, at another place in every frame.
+    # Batches 4 to 7 follow with 16 triangles on nine vertices
+    spec = FrameSpec(generator, 1024, 1024, 2, 1, 1)
+    spacing = 39
+    origins = band_path(8, 4, 96, 384, 7 * spacing, 1024, generator, gap=48)
+    for number, (origin_x, origin_y) in enumerate(origins):
+        vertices, words = grid_patch(spec, origin_x, origin_y + generator.randint(-32, 32), spacing,
+                                     size=4 if number < 4 else 3, jitter=4)
+        if number == 0:
+            words = words[:8]
+        elif number < 4:
+            words = words[:first + number - 1]
+            words.append(make_index(generator.randrange(len(vertices)), topology=TOPOLOGY_STRIP, restart=1))
+        else:
+            # few vertices, so that the batch is loaded while the merge still waits for batch 0, and every
+            # triangle twice, so that its words fill the queue
+            words = words + words
+        spec.batch(vertices, words)
+    return spec
+
+
+def case_backlog(generator):
+    return [backlog_frame(generator, first) for first in range(1, 11)]
+
+
 # clipping and planes, outcode probes for the slice and top benches
 
 SIGN = 0x80000000
@@ -754,6 +783,7 @@ CASES_LIST = [
     ("errors", case_errors, 8),
     ("clipping", case_clipping, 9),
     ("planes", case_planes, 10),
+    ("backlog", case_backlog, 11),
 ]
 
 # a clip-flagged primitive lists all 1,024 tiles, so these cases hold the slice files alone
@@ -932,6 +962,10 @@ clipping    vertices just inside, on and just outside every clip plane with both
 planes      the probes of ``clipping`` on a few tiles, without those that would survive
             clip-flagged, and small primitives at and beyond the grid edge, four frames with the
             four tile sizes
+backlog     ten frames of eight batches of small mesh triangles; in frame f the first batch of
+            slice s (1 to 3) holds f + s triangles and ends in a strip word that completes no
+            primitive, and the second holds 16 triangles on nine vertices, for the bench to hold
+            slice 0 back while the other slices fill their primitive queues
 =========== ===================================================================================
 
 Figures

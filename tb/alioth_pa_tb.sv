@@ -12,6 +12,9 @@ module alioth_pa_tb;
   localparam int RESET_SHORTEST = 4;
   localparam int ACK_GRACE = 40;
   localparam int STRIDE_CYCLES = 1000;
+  localparam int BACKLOG_STOOD = 32;
+  localparam int INTAKE_SPREAD = 8;
+  localparam int BACKLOG_WAIT = 2000;
 
   // longer than a whole flush (the tile table alone is 512 beats), so that a flush that did not wait
   // for the slice would have set FLUSH_DONE by then
@@ -323,6 +326,7 @@ module alioth_pa_tb;
   int          dontcare_count = 0;
   logic [31:0] shadow [16];
   int          rate_minimum = -1;
+  int          intake_checks = 0;
   int          long_entries = 0;
   int          frames_with_full = 0;
   int          error_responses = 0;
@@ -883,6 +887,71 @@ module alioth_pa_tb;
     end
   endfunction
 
+  // cycle, from the frame's first vertex, at which each slice took the last vertex of its first batch
+  function automatic void first_batch_cycles(output longint taken [4], output int size, output bit same);
+    longint start;
+    int last_word [4];
+    last_word[0] = slice_port[0].vertex_source.first_flagged(256);
+    last_word[1] = slice_port[1].vertex_source.first_flagged(256);
+    last_word[2] = slice_port[2].vertex_source.first_flagged(256);
+    last_word[3] = slice_port[3].vertex_source.first_flagged(256);
+    start = -1;
+    for (int s = 0; s < 4; s++) begin
+      taken[s] = -1;
+    end
+    if (last_word[0] >= 0) taken[0] = longint'(slice_port[0].vertex_source.accept_cycle[last_word[0]]);
+    if (last_word[1] >= 0) taken[1] = longint'(slice_port[1].vertex_source.accept_cycle[last_word[1]]);
+    if (last_word[2] >= 0) taken[2] = longint'(slice_port[2].vertex_source.accept_cycle[last_word[2]]);
+    if (last_word[3] >= 0) taken[3] = longint'(slice_port[3].vertex_source.accept_cycle[last_word[3]]);
+    for (int s = 0; s < 4; s++) begin
+      longint first;
+      first = s == 0 ? longint'(slice_port[0].vertex_source.accept_cycle[0])
+            : s == 1 ? longint'(slice_port[1].vertex_source.accept_cycle[0])
+            : s == 2 ? longint'(slice_port[2].vertex_source.accept_cycle[0])
+            : longint'(slice_port[3].vertex_source.accept_cycle[0]);
+      if (start < 0 || first < start) begin
+        start = first;
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (taken[s] >= 0) begin
+        taken[s] -= start;
+      end
+    end
+    $display("first batch: last vertex taken at cycles %0d, %0d, %0d, %0d after the first vertex, batches of %0d, %0d, %0d, %0d vertices",
+             taken[0], taken[1], taken[2], taken[3], last_word[0] + 1, last_word[1] + 1, last_word[2] + 1,
+             last_word[3] + 1);
+    size = last_word[0] + 1;
+    same = last_word[1] == last_word[0] && last_word[2] == last_word[0] && last_word[3] == last_word[0];
+  endfunction
+
+  // position records are taken round-robin from the slices that have one. With every stream free of gaps,
+  // the AXI port always ready and first batches of one size, the intake is the only place where the
+  // slices' vertices wait, so their first batches must be taken within a few turns of each other
+  function automatic void check_intake_turns();
+    longint taken [4];
+    longint earliest;
+    longint latest;
+    int size;
+    bit same;
+    first_batch_cycles(taken, size, same);
+    if (!same) begin
+      $display("first batches differ in size, turn check not made");
+      return;
+    end
+    earliest = taken[0];
+    latest = taken[0];
+    for (int s = 1; s < 4; s++) begin
+      earliest = taken[s] < earliest ? taken[s] : earliest;
+      latest = taken[s] > latest ? taken[s] : latest;
+    end
+    if (earliest < 0 || latest - earliest > INTAKE_SPREAD) begin
+      fail($sformatf("first batches of %0d vertices taken at cycles %0d, %0d, %0d, %0d, more than %0d apart",
+                     size, taken[0], taken[1], taken[2], taken[3], INTAKE_SPREAD));
+    end
+    intake_checks++;
+  endfunction
+
   function automatic void count_long_entries();
     int unsigned base;
     int units;
@@ -1011,6 +1080,83 @@ module alioth_pa_tb;
     injection_done = 1'b1;
   endtask
 
+  // the backlog case: slice 0's first batch is held before its last index word until slices 1 to 3 have
+  // taken every word of their first batch and then stopped taking index words for BACKLOG_STOOD cycles,
+  // so their primitive queues stand full behind the merge. Their index words wait until their vertices
+  // are all taken
+  bit hold_first_batch = 1'b0;
+  int backlog_frames = 0;
+
+  task automatic hold_first_batch_end();
+    int held_word;
+    int stood;
+    int waited;
+    held_word = slice_port[0].index_source.first_flagged(23);
+    if (held_word < 0) begin
+      fail("slice 0 has no batch end to hold");
+      return;
+    end
+    slice_port[0].index_source.limit = held_word;
+    slice_port[1].index_source.limit = 0;
+    slice_port[2].index_source.limit = 0;
+    slice_port[3].index_source.limit = 0;
+    while (!source_enable) begin
+      @(posedge clk);
+    end
+    // the index words of slices 1 to 3 start once both of their batches are loaded, so that they
+    // flow one a cycle until the queue's bound stops them
+    waited = 0;
+    while ((vertices_accepted[1] < vertices_total[1] || vertices_accepted[2] < vertices_total[2]
+            || vertices_accepted[3] < vertices_total[3]) && waited < BACKLOG_WAIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    #(drive_delay);
+    slice_port[1].index_source.limit = MAX_INDICES;
+    slice_port[2].index_source.limit = MAX_INDICES;
+    slice_port[3].index_source.limit = MAX_INDICES;
+    stood = 0;
+    waited = 0;
+    while (stood < BACKLOG_STOOD && waited < BACKLOG_WAIT) begin
+      @(posedge clk);
+      waited++;
+      if (indices_accepted[1] > slice_port[1].index_source.first_flagged(23) && idx_valid[1] && !idx_ready[1]
+          && indices_accepted[2] > slice_port[2].index_source.first_flagged(23) && idx_valid[2] && !idx_ready[2]
+          && indices_accepted[3] > slice_port[3].index_source.first_flagged(23) && idx_valid[3] && !idx_ready[3]) begin
+        stood++;
+      end else begin
+        stood = 0;
+      end
+    end
+    if (stood < BACKLOG_STOOD) begin
+      fail($sformatf("slices 1 to 3 did not stop taking index words within %0d cycles", BACKLOG_WAIT));
+    end else begin
+      backlog_frames++;
+    end
+    $display("backlog: slice 0 held before index word %0d for %0d cycles, slices 1 to 3 took %0d, %0d, %0d index words and %0d, %0d, %0d vertices",
+             held_word, waited, indices_accepted[1], indices_accepted[2], indices_accepted[3],
+             vertices_accepted[1], vertices_accepted[2], vertices_accepted[3]);
+    #(drive_delay);
+    slice_port[0].index_source.limit = MAX_INDICES;
+  endtask
+
+  task automatic run_backlog();
+    int frames;
+    frames = count_frames("backlog");
+    if (frames == 0) begin
+      fail("case backlog has no frames");
+      return;
+    end
+    hold_first_batch = 1'b1;
+    for (int frame = 0; frame < frames; frame++) begin
+      run_frame($sformatf("tests/cases/backlog/f%0d", frame), 1'b0, 1'b0);
+    end
+    hold_first_batch = 1'b0;
+    if (backlog_frames != frames) begin
+      fail($sformatf("slices 1 to 3 stood full in %0d of %0d frames", backlog_frames, frames));
+    end
+  endtask
+
   // one whole frame
   task automatic run_frame(input string directory, input bit reads, input bit errors_injected);
     bit stopped_full;
@@ -1026,6 +1172,11 @@ module alioth_pa_tb;
     if (errors_injected) begin
       fork
         inject_errors();
+      join_none
+    end
+    if (hold_first_batch) begin
+      fork
+        hold_first_batch_end();
       join_none
     end
     send_frame(stopped_full);
@@ -1085,6 +1236,7 @@ module alioth_pa_tb;
       run_frame($sformatf("tests/cases/%s/f%0d", case_name, frame), reads, errors_injected);
       if (rate) begin
         measure_rate();
+        check_intake_turns();
       end
     end
     prefix = test_name == "workload" ? "" : {test_name, "_"};
@@ -1704,10 +1856,14 @@ module alioth_pa_tb;
       "workload", "strip", "multitile", "fresh", "culled": begin
         power_on(1'b0);
         run_case(test_name, 1'b1, 1'b0, 1'b0);
+        if (test_name == "workload" && intake_checks == 0) begin
+          fail("the workload made no turn check of the position intake");
+        end
       end
       "planes": begin
         power_on(1'b0);
         run_case("planes", 1'b0, 1'b0, 1'b0);
+        run_backlog();
       end
       "mixed": begin
         vertex_gap = 25;

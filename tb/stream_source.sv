@@ -55,6 +55,16 @@ module stream_source #(
     limit = DEPTH;
   endtask
 
+  // the first word with the given bit set (for a vertex stream, a batch's last vertex), or -1
+  function automatic int first_flagged(input int flag_bit);
+    for (int word = 0; word < total; word++) begin
+      if (words[word][flag_bit]) begin
+        return word;
+      end
+    end
+    return -1;
+  endfunction
+
   // ready is sampled at the edge and the outputs change drive_delay after it. The word in
   // flight is dropped only when the bench abandons the stream.
   always @(posedge clk) begin
