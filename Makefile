@@ -215,7 +215,12 @@ equivalence-pa_slice: pa_slice-netlist
 	$(call equivalence,pa_slice,$(BUILD)/pa_slice/3_3_detail_place.v)
 
 ci: $(addprefix signoff-design-,$(LEVELS)) synth pa_slice-detail_place equivalence-pa_slice \
-  $(addprefix early-,$(LEVELS)) pa_slice-targets
+  $(addprefix early-,$(LEVELS)) pa_slice-targets proofs
+
+# proofs that back the reading of the bench's surviving mutants (tests/proofs)
+.PHONY: proofs
+proofs:
+	python3 tests/proofs/prove.py --work $(BUILD)/checks/proofs
 
 # project checks beyond the sign-off command, each run as LEVEL-CHECK, such as pa_slice-scan: the shift
 # simulation, chain balance, four-state reset, clock tree and threshold-voltage share

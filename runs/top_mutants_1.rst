@@ -38,7 +38,7 @@ no. place                                        effect                         
 96  ``pa_stream_primitive.sv:72``, the load of   byte 13 is not loaded by the record that starts at    no test at the ports
     byte *i* = 13 for *k* = 0 stuck at 0         offset 13                                             (argued, not proved)
 20  ``pa_slice.sv:230``, slice 2,                the slice's idle flag leaves out the cycle in which   no test at the ports
-    ``!read_batch_end`` stuck at 1               a batch's last index word is read                     (argued, not proved)
+    ``!read_batch_end`` stuck at 1               a batch's last index word is read                     (proved, ``make proofs``)
 104 ``pa_binner_setup.sv:219``, ``rst_n`` stuck  the setup stage's ``vector_valid`` is not reset       no test at the ports
     at 1 for ``vector_valid``                                                                          (argued, not proved)
 93  ``pa_tile_write_buffer.sv:181``, the pick    entry 9 of the write-back buffer is never written     no test at the ports
@@ -73,7 +73,11 @@ have loaded it again.
 
 Mutant 20. ``read_batch_end`` is high only in the cycle in which the slice reads a batch's last index
 word. In that cycle the buffer being read still holds its batch (that same read frees it at the end of
-the cycle), so the slot allocator is not idle, and the term changes nothing.
+the cycle), so the slot allocator is not idle, and the term changes nothing. This one was then proved:
+``make proofs`` (``tests/proofs``) shows by temporal induction, with the slot allocator and the index
+front end connected as in the slice and every other input free, that ``read_batch_end`` and an idle
+allocator never meet; the proof closes at induction length 2, and its control (the opposite claim)
+ends with a counterexample.
 
 Mutant 104. In the first reset cycle ``vector_valid`` takes the stage's load condition, and from the
 second, with the entry FIFO and ``product_valid`` cleared by their own resets, it takes 0; nothing
@@ -88,8 +92,9 @@ interface specification's table of where requests meet). It could change when th
 none of the twelve runs did it change the cycle, address or length of a single AXI burst.
 
 For mutants 19, 96, 20, 104 and 93 the AXI burst traces of every run are the same as unmutated. The
-five arguments above were made by reading the RTL; none of them is a proof, and the sign-off's own
-proof did not decide these mutants within its time on the whole design. They stay listed in the README.
+arguments for mutants 19, 96, 104 and 93 were made by reading the RTL and are not proofs; that for
+mutant 20 is proved by the model above. The sign-off's own proof did not decide these mutants within
+its time on the whole design. All five stay listed in the README.
 
 Results
 -------
