@@ -33,12 +33,12 @@ no. place                                        effect                         
                                                  record; the image and the counts do not change, only  (new)
                                                  the order of positions and the waiting of the streams
 19  ``pa_stream_primitive.sv:72``,               byte 14 of the held primitive line is loaded on every no test at the ports
-    ``offset + 4'(k) == 4'(i)`` stuck at 1 for   record, not only by the record that places a byte     (argued, not proved)
+    ``offset + 4'(k) == 4'(i)`` stuck at 1 for   record, not only by the record that places a byte     (proved on a model)
     *i* = 14, *k* = 2                            there
 96  ``pa_stream_primitive.sv:72``, the load of   byte 13 is not loaded by the record that starts at    no test at the ports
-    byte *i* = 13 for *k* = 0 stuck at 0         offset 13                                             (argued, not proved)
+    byte *i* = 13 for *k* = 0 stuck at 0         offset 13                                             (proved on a model)
 20  ``pa_slice.sv:230``, slice 2,                the slice's idle flag leaves out the cycle in which   no test at the ports
-    ``!read_batch_end`` stuck at 1               a batch's last index word is read                     (proved, ``make proofs``)
+    ``!read_batch_end`` stuck at 1               a batch's last index word is read                     (proved on a model)
 104 ``pa_binner_setup.sv:219``, ``rst_n`` stuck  the setup stage's ``vector_valid`` is not reset       no test at the ports
     at 1 for ``vector_valid``                                                                          (argued, not proved)
 93  ``pa_tile_write_buffer.sv:181``, the pick    entry 9 of the write-back buffer is never written     no test at the ports
@@ -69,7 +69,13 @@ specification makes don't care.
 
 Mutant 96. The record at offset 13 (*p* mod 16 = 15) completes its line and sends its first byte to
 the line directly; the held copy of byte 13 is next read after records 4 or 9 of the next group of 16
-have loaded it again.
+have loaded it again. Both were then proved on a model of the stream (``make proofs``): the stream and its changed
+copy, fed the same records, send the same lines with the same strobed bytes, with the numbering in
+order from 0 and no record after the flush's partial line built into the model. Those two guarantees
+of the rest of the block were read from the RTL (the merge numbers primitives in order, the flush
+starts after the merge and the binner have been idle for four cycles, and the skid buffer in front of
+the stream sends its records without a gap); they are not proved. A control that leaves byte 5
+unloaded is refuted by the same model.
 
 Mutant 20. ``read_batch_end`` is high only in the cycle in which the slice reads a batch's last index
 word. In that cycle the buffer being read still holds its batch (that same read frees it at the end of
@@ -92,9 +98,10 @@ interface specification's table of where requests meet). It could change when th
 none of the twelve runs did it change the cycle, address or length of a single AXI burst.
 
 For mutants 19, 96, 20, 104 and 93 the AXI burst traces of every run are the same as unmutated. The
-arguments for mutants 19, 96, 104 and 93 were made by reading the RTL and are not proofs; that for
-mutant 20 is proved by the model above. The sign-off's own proof did not decide these mutants within
-its time on the whole design. All five stay listed in the README.
+arguments for mutants 104 and 93 were made by reading the RTL and are not proofs; mutant 20 is proved
+on a model of its two units, and mutants 19 and 96 on a model of the stream under the two guarantees
+above. The sign-off's own proof did not decide these mutants within its time on the whole design. All
+five stay listed in the README.
 
 Results
 -------

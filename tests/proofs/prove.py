@@ -1,9 +1,13 @@
-"""Proofs by temporal induction (Yosys's SAT solver) that back the mutant analysis of the top's bench.
+"""Proofs by temporal induction (Yosys's SAT solver) that back the reading of the top bench's surviving
+mutants.
 
-Each proof names a model in this folder, the signal that must stay 0, and its control: the same model
-with CONTROL = 1, whose claim is false, so that its proof must end with a counterexample. A proof
-passes only when the solver prints its success line and no failure; the control passes only when the
-solver prints a failed proof. A time-out, a crash or a log without either line fails.
+Each proof names a model in this folder, the RTL it takes, the signal that must stay 0 and the result
+it must give. A model may take a changed copy of an RTL module, which this script writes from the RTL
+file by one text replacement and a new module name, so that no copy of the RTL is kept. Every claim
+has a control that must be refuted: the opposite claim, or a change that does alter what the block
+sends. A proof passes only when the solver prints its success line and no failure, and a control only
+when the solver finds a counterexample. A time-out, a crash, a replacement that does not match the
+RTL exactly once, or a log with neither line fails.
 """
 
 import argparse
@@ -13,52 +17,112 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 
-PROOFS = [
-    {
-        "name": "slice idle flag: no slot allocator idle while read_batch_end",
-        "model": "tests/proofs/slice_batch_end.sv",
-        "top": "slice_batch_end",
-        "rtl": ["rtl/slice/pa_slot_allocator.sv", "rtl/slice/pa_index_front_end.sv"],
-        "signal": "bad",
-    },
-]
-
-MAX_STEPS = 12
-SECONDS = 600
+MAX_STEPS = 40
+SECONDS = 900
 SUCCESS = "Induction step proven: SUCCESS!"
 FAILED = "FAIL!"
 
+# the byte placement of the primitive stream, where the mutants of line 72 sit
+PRIMITIVE_LOAD = """          held_load[i] = take;
+          held_next[i] = record_byte[k];
+        end
+"""
 
-def script(proof, control):
-    files = " ".join(str(ROOT / path) for path in [proof["model"]] + proof["rtl"])
-    return "\n".join([
-        "read_slang %s --top %s -G CONTROL=%d" % (files, proof["top"], control),
+
+def primitive_change(replacement):
+    return {"rtl": "rtl/top/pa_stream_primitive.sv", "module": "pa_stream_primitive",
+            "old": PRIMITIVE_LOAD, "new": replacement}
+
+
+PROOFS = [
+    {
+        "name": "slice idle flag: the slot allocator is never idle while read_batch_end (mutant 20)",
+        "model": "slice_batch_end.sv", "top": "slice_batch_end", "parameters": {"CONTROL": 0},
+        "rtl": ["rtl/slice/pa_slot_allocator.sv", "rtl/slice/pa_index_front_end.sv"],
+        "expect": "proof",
+    },
+    {
+        "name": "control: the opposite claim",
+        "model": "slice_batch_end.sv", "top": "slice_batch_end", "parameters": {"CONTROL": 1},
+        "rtl": ["rtl/slice/pa_slot_allocator.sv", "rtl/slice/pa_index_front_end.sv"],
+        "expect": "refuted",
+    },
+    {
+        "name": "primitive stream: byte 14 loaded by every record changes no strobed byte (mutant 19)",
+        "model": "prim_stream_pair.sv", "top": "prim_stream_pair",
+        "rtl": ["rtl/top/pa_stream_primitive.sv"],
+        "change": primitive_change(PRIMITIVE_LOAD + """        if (i == 14 && k == 2) begin
+          held_load[i] = take;
+        end
+"""),
+        "expect": "proof",
+    },
+    {
+        "name": "primitive stream: byte 13 not loaded at offset 13 changes no strobed byte (mutant 96)",
+        "model": "prim_stream_pair.sv", "top": "prim_stream_pair",
+        "rtl": ["rtl/top/pa_stream_primitive.sv"],
+        "change": primitive_change(PRIMITIVE_LOAD.replace("held_load[i] = take;",
+                                                          "held_load[i] = (i == 13 && k == 0) ? 1'b0 : take;")),
+        "expect": "proof",
+    },
+    {
+        "name": "control: byte 5 not loaded at offset 5",
+        "model": "prim_stream_pair.sv", "top": "prim_stream_pair",
+        "rtl": ["rtl/top/pa_stream_primitive.sv"],
+        "change": primitive_change(PRIMITIVE_LOAD.replace("held_load[i] = take;",
+                                                          "held_load[i] = (i == 5 && k == 0) ? 1'b0 : take;")),
+        "expect": "refuted",
+    },
+]
+
+
+def changed_copy(change, path):
+    text = (ROOT / change["rtl"]).read_text()
+    header = "module %s (" % change["module"]
+    if text.count(change["old"]) != 1 or text.count(header) != 1:
+        return "the change does not match %s exactly once" % change["rtl"]
+    text = text.replace(change["old"], change["new"]).replace(header, "module %s_mutant (" % change["module"])
+    path.write_text(text)
+    return None
+
+
+def run(number, proof, work):
+    files = [Path(__file__).resolve().parent / proof["model"]] + [ROOT / path for path in proof["rtl"]]
+    if "change" in proof:
+        copy = work / ("proof%d_changed.sv" % number)
+        error = changed_copy(proof["change"], copy)
+        if error:
+            return error, None
+        files.append(copy)
+    parameters = " ".join("-G %s=%d" % item for item in proof.get("parameters", {}).items())
+    ys = work / ("proof%d.ys" % number)
+    log = work / ("proof%d.log" % number)
+    ys.write_text("\n".join([
+        "read_slang %s --top %s %s" % (" ".join(str(path) for path in files), proof["top"], parameters),
         "proc",
         "flatten",
+        "memory",
         "opt -fast",
-        "sat -tempinduct -prove %s 0 -set-init-zero -maxsteps %d" % (proof["signal"], MAX_STEPS),
+        "sat -tempinduct -prove bad 0 -set-init-zero -maxsteps %d" % MAX_STEPS,
         "",
-    ])
-
-
-def run(proof, control, work):
-    tag = "%s_%s" % (proof["top"], "control" if control else "proof")
-    ys = work / (tag + ".ys")
-    log = work / (tag + ".log")
-    ys.write_text(script(proof, control))
+    ]))
+    if log.exists():
+        log.unlink()
     try:
         result = subprocess.run(["yosys", "-q", "-l", str(log), str(ys)], stdout=subprocess.DEVNULL,
                                 stderr=subprocess.STDOUT, timeout=SECONDS)
     except subprocess.TimeoutExpired:
         return "time-out after %d s" % SECONDS, None
+    except OSError as error:
+        return "yosys did not run: %s" % error, None
     text = log.read_text() if log.exists() else ""
     proven = SUCCESS in text
     failed = FAILED in text
     lengths = [line.split()[5] for line in text.splitlines() if line.startswith("Base case for induction length")]
-    if control:
+    if proof["expect"] == "refuted":
         if failed and not proven:
-            return None, "counterexample found, as it must be"
-        return "the control was not refuted (exit %d)" % result.returncode, None
+            return None, "refuted, as it must be"
+        return "not refuted (exit %d): see %s" % (result.returncode, log), None
     if result.returncode == 0 and proven and not failed:
         return None, "proven by induction of length %s" % (lengths[-1] if lengths else "?")
     return "not proven (exit %d): see %s" % (result.returncode, log), None
@@ -66,20 +130,18 @@ def run(proof, control, work):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--work", required=True, help="folder for the scripts and logs")
+    parser.add_argument("--work", required=True, help="folder for the scripts, changed copies and logs")
     arguments = parser.parse_args()
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     failures = 0
-    for proof in PROOFS:
-        for control in (0, 1):
-            error, detail = run(proof, control, work)
-            label = "%s%s" % (proof["name"], " (control)" if control else "")
-            if error:
-                failures += 1
-                print("FAIL %s: %s" % (label, error))
-            else:
-                print("PASS %s: %s" % (label, detail))
+    for number, proof in enumerate(PROOFS):
+        error, detail = run(number, proof, work)
+        if error:
+            failures += 1
+            print("FAIL %s: %s" % (proof["name"], error), flush=True)
+        else:
+            print("PASS %s: %s" % (proof["name"], detail), flush=True)
     print("%d failed" % failures)
     return 1 if failures else 0
 
