@@ -29,50 +29,33 @@ PRIMITIVE_LOAD = """          held_load[i] = take;
 """
 
 
-def primitive_change(replacement):
-    return {"rtl": "rtl/top/pa_stream_primitive.sv", "module": "pa_stream_primitive",
-            "old": PRIMITIVE_LOAD, "new": replacement}
+SLICE_MODEL = {"model": "slice_batch_end.sv", "top": "slice_batch_end",
+               "rtl": ["rtl/slice/pa_slot_allocator.sv", "rtl/slice/pa_index_front_end.sv"]}
+STREAM_MODEL = {"model": "prim_stream_pair.sv", "top": "prim_stream_pair", "rtl": ["rtl/top/pa_stream_primitive.sv"]}
+
+
+def stream_change(replacement):
+    return dict(STREAM_MODEL, change={"rtl": "rtl/top/pa_stream_primitive.sv", "module": "pa_stream_primitive",
+                                      "old": PRIMITIVE_LOAD, "new": replacement})
+
+
+def byte_not_loaded(byte, k):
+    return stream_change(PRIMITIVE_LOAD.replace("held_load[i] = take;",
+                                                "held_load[i] = (i == %d && k == %d) ? 1'b0 : take;" % (byte, k)))
 
 
 PROOFS = [
-    {
-        "name": "slice idle flag: the slot allocator is never idle while read_batch_end (mutant 20)",
-        "model": "slice_batch_end.sv", "top": "slice_batch_end", "parameters": {"CONTROL": 0},
-        "rtl": ["rtl/slice/pa_slot_allocator.sv", "rtl/slice/pa_index_front_end.sv"],
-        "expect": "proof",
-    },
-    {
-        "name": "control: the opposite claim",
-        "model": "slice_batch_end.sv", "top": "slice_batch_end", "parameters": {"CONTROL": 1},
-        "rtl": ["rtl/slice/pa_slot_allocator.sv", "rtl/slice/pa_index_front_end.sv"],
-        "expect": "refuted",
-    },
-    {
-        "name": "primitive stream: byte 14 loaded by every record changes no strobed byte (mutant 19)",
-        "model": "prim_stream_pair.sv", "top": "prim_stream_pair",
-        "rtl": ["rtl/top/pa_stream_primitive.sv"],
-        "change": primitive_change(PRIMITIVE_LOAD + """        if (i == 14 && k == 2) begin
+    dict(SLICE_MODEL, parameters={"CONTROL": 0}, expect="proof",
+         name="slice idle flag: the slot allocator is never idle while read_batch_end (mutant 20)"),
+    dict(SLICE_MODEL, parameters={"CONTROL": 1}, expect="refuted", name="control: the opposite claim"),
+    dict(stream_change(PRIMITIVE_LOAD + """        if (i == 14 && k == 2) begin
           held_load[i] = take;
         end
-"""),
-        "expect": "proof",
-    },
-    {
-        "name": "primitive stream: byte 13 not loaded at offset 13 changes no strobed byte (mutant 96)",
-        "model": "prim_stream_pair.sv", "top": "prim_stream_pair",
-        "rtl": ["rtl/top/pa_stream_primitive.sv"],
-        "change": primitive_change(PRIMITIVE_LOAD.replace("held_load[i] = take;",
-                                                          "held_load[i] = (i == 13 && k == 0) ? 1'b0 : take;")),
-        "expect": "proof",
-    },
-    {
-        "name": "control: byte 5 not loaded at offset 5",
-        "model": "prim_stream_pair.sv", "top": "prim_stream_pair",
-        "rtl": ["rtl/top/pa_stream_primitive.sv"],
-        "change": primitive_change(PRIMITIVE_LOAD.replace("held_load[i] = take;",
-                                                          "held_load[i] = (i == 5 && k == 0) ? 1'b0 : take;")),
-        "expect": "refuted",
-    },
+"""), expect="proof",
+         name="primitive stream: byte 14 loaded by every record changes no strobed byte (mutant 19)"),
+    dict(byte_not_loaded(13, 0), expect="proof",
+         name="primitive stream: byte 13 not loaded at offset 13 changes no strobed byte (mutant 96)"),
+    dict(byte_not_loaded(5, 0), expect="refuted", name="control: byte 5 not loaded at offset 5"),
 ]
 
 
