@@ -9,9 +9,10 @@ instances of one hardened slice ``pa_slice``, built in ASAP7 for 1.0 GHz at
 the slow corner. Its ports and behaviour are specified in *Alioth-PA
 interface*, and its floorplan and clocking in *Alioth-PA plan*.
 
-The figures below come from the release run (*Release, first run*) on commit
-4d83f28, unless another run is named. In that run the sign-off command with the release bars gave SIGNOFF PASS at both
-levels, and the project's own checks passed on the final layouts.
+The figures below come from the release run (*Release, third run*) on commit
+442d6a4, unless another run is named. In that run the sign-off command with
+the release bars gave SIGNOFF PASS at both levels, and the project's own
+checks passed on the final layouts.
 
 
 Views
@@ -352,5 +353,6 @@ What was not checked
   view reads up to 66.6 ps more slack than flat timing (66.6 ps of hold and
   63.5 ps of setup at ``scan_out[3]``); at FF none does. The scan outputs are
   timed in shift and capture, where sign-off passes them.
-* The seven mutants that survive at the top's bench are listed in the README;
-  they got no better test in this release.
+* Five mutants survive at the top's bench. They are listed in the README with
+  the reason why no test at the ports catches them; those reasons come from
+  reading the RTL and are not proofs.

@@ -33,4 +33,6 @@ top_testmode_1          alioth_pa  final database (test)     +14.1   0        +6
 top_clock_tree_3        alioth_pa  final database (clocks)   -144.8  -145     +6.6      1         0    8,283 um2   2026-12-21
 release_1               both       sign-off (top FAIL)       +30.8   0        +4.9      1         0    8,344 um2   2026-12-21
 release_2               both       release sign-off (PASS)   +18.2   0        +7.2      1         0    8,318 um2   2026-12-21
+top_mutants_1           alioth_pa  sign-off of the sources   n/a     n/a      n/a       n/a       n/a  n/a         2026-12-21
+release_3               both       release sign-off (PASS)   +18.2   0        +7.2      1         0    8,318 um2   2026-12-21
 ======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========

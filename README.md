@@ -25,16 +25,21 @@ workloads pass power and static drop at both levels, and the project's own check
 layouts: the shift simulation of the routed netlists through every chain with the staggered phases, the four-state reset of the RTL and netlists, flat timing of the top with the slices in every mode and corner, clock insertion, skew and phase separation, chain balance, SLVT share, and the floorplan and scan target checks. `signoff/pending` is empty. What was not checked, and the figures that are estimates,
 are listed under *Not checked* below.
 
-## Release 1.0
+## Release 1.0.1
 
-The release is tagged `v1.0`, on the commit that carries this note, whose build inputs equal those of
-commit 4d83f28. Its figures come from the release run, *Release, second run* among
-the run records, on commit 4d83f28: a fresh clone with an empty `build/`, where
-`make signoff THREADS=8 SIGNOFF_OPTIONS=--release` rebuilt both levels from the RTL to GDS and ran
-the sign-off command in full with the release bars on each level, then the shift workload's power and
-drop, then the project's own checks on the final layouts. `make handoff` and `make check-views`
-followed in the same clone. The pictures were drawn from that run's layouts by `flow/picture.py` and
-`flow/ir_picture.py`.
+The release is tagged `v1.0.1`, on the commit that carries this note. The commits after 442d6a4 add
+the proofs (`tests/proofs`, `make proofs`) and documents, and change nothing that `make signoff`
+builds or checks. It differs from `v1.0` in the top's bench alone: a backlog case that fills the
+slices' primitive queues behind the merge, and a check of the position intake's turns, which catch
+two mutants that survived in `v1.0` (*Top bench mutants, the seven survivors of the release run*).
+The RTL, constraints and layout flow are those of `v1.0`. Its figures come from the release run,
+*Release, third run* among the run records, on commit 442d6a4: a fresh clone with an empty `build/`,
+where `make signoff THREADS=8 SIGNOFF_OPTIONS=--release` rebuilt both levels from the RTL to GDS and
+ran the sign-off command in full with the release bars on each level, then the shift workload's power
+and drop, then the project's own checks on the final layouts. `make handoff` and `make check-views`
+followed in the same clone. The layouts it built are the same, byte for byte, as those of
+*Release, second run* (`final.def` of both levels compared), so the pictures, drawn from that run's
+layouts by `flow/picture.py` and `flow/ir_picture.py`, show them.
 
 What the release holds: the RTL, the bench and reference model, the constraints of both levels in the
 three modes, the layout flow and its checks, and the scripts that build the hand-off views (GDS of
@@ -44,17 +49,18 @@ manifest of SHA-256 sums). None of the built files is committed: `make handoff` 
 clean checkout with the installed tools. *Alioth-PA integration notes* give
 the pins, clocks, test protocol, resets, supplies and the views.
 
-How to rebuild it: `make signoff` (2 hours 50 minutes on 8 threads in the release run, most of it the
-sign-off command at the top), then `make handoff` and `make check-views` (4 minutes together).
+How to rebuild it: `make signoff` (2 hours 52 minutes on 8 threads in the release run, most of it the
+sign-off command at the top), then `make handoff` and `make check-views` (5 minutes together).
 
-Open items: seven mutants survive at the top's bench and have no better test yet, though the sign-off
-bars on mutants are met; they, the estimates and the checks that were not made are listed under
-*Not checked*.
+Open items: five mutants survive at the top's bench, though the sign-off bars on mutants are met;
+three are proved on models to change nothing that the interface defines, and for two no test at the
+ports was found. They, the estimates and the checks that were not made are listed under *Not
+checked*.
 
 ## Targets and results
 
-Figures come from the release run on commit 4d83f28 unless another run is named; the commits after
-it that carry this table change only documents, pictures and run records. Run records are in `runs/`, `runs/runs.rst` is the run table, and `runs/signoff.csv` holds the recorded sign-off
+Figures come from the release run on commit 442d6a4 unless another run is named; the commits after
+it that carry this table change only documents, run records and the proofs. Run records are in `runs/`, `runs/runs.rst` is the run table, and `runs/signoff.csv` holds the recorded sign-off
 figures.
 
 | Target | Limit | Measured | Source |
@@ -87,7 +93,7 @@ figures.
 | static IR drop, shift workload | slice 0.3%, top 2.1% | slice 0.10% VDD, 0.10% VSS; top 0.73% VDD, 0.80% VSS | `signoff/LEVEL_shift.toml`, power and ir |
 | power, functional and shift workload | | slice 37.56 and 21.66 mW; top 190.1 and 105.2 mW, each slice counted at its own figure of the workload | sign-off power |
 | line and branch coverage | at least 90% | slice 100 and 100%, top 99.9 and 99.5% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 86.7 and 85.0% | sign-off mutants |
+| mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 93.3 and 85.0% | sign-off mutants |
 | placed cells | about 110,000 | 51,472 at the top and 10,824 in each slice, 94,768 in all | sign-off placement |
 
 Other throughput figures of the top bench: strips 815, a mesh on about two tiles a primitive 951, a
@@ -107,23 +113,29 @@ width that tapped rows and the macros' pin access need.
   see inside them.
 - Dynamic IR drop and electromigration were not analysed; the kit gives no current limits.
 - The hand-off check compares the top's Liberty view with flat timing in the functional mode alone.
-- Seven mutants survive at the top's bench in the release run (four of 30 drawn over all the logic and
-  three of 20 drawn over the control logic; the bars are 85% and 70%). They were not given better
-  tests in this release, and stay listed here:
-  - `rtl/slice/pa_assembler.sv:111`, `batch_end2` stuck at 0 in `valid2 | batch_end2` (slice 1's
-    `stage_busy`);
-  - `rtl/top/pa_stream_primitive.sv:72`, the condition `offset + 4'(k) == 4'(i)` stuck at 1, and the
-    value after it stuck at 0 (`held_load`);
-  - `rtl/slice/pa_slice.sv:230`, `!read_batch_end` stuck at 1 (slice 2's `status_idle`);
-  - `rtl/top/pa_position_intake.sv:106`, `last_grant[0]` stuck at 1;
-  - `rtl/top/pa_tile_write_buffer.sv:181`, the port pick's condition stuck at 0;
-  - `rtl/top/pa_binner_setup.sv:219`, the entry FIFO's reset stuck at 1 (`vector_valid`).
+- Five mutants survive at the top's bench in the release run (two of 30 drawn over all the logic and
+  three of 20 drawn over the control logic; the bars are 85% and 70%). *Top bench mutants, the seven
+  survivors of the release run* reads each of them. Three are proved on small models by `make
+  proofs` (the stream's model takes two guarantees of the rest of the block as read from the RTL),
+  two rest on reading the RTL alone, and the sign-off's own proof did not decide them. With each of
+  them every bench run writes the same AXI bursts (cycle, address and length) as the design does:
+  - `rtl/top/pa_stream_primitive.sv:72`, the condition `offset + 4'(k) == 4'(i)` stuck at 1 (byte 14
+    of the held primitive line loaded by every record), and the value after it stuck at 0 (byte 13
+    not loaded by the record at offset 13): the bytes they change are never read into a strobed
+    byte, since primitives are numbered in order, which `make proofs` proves on a model of the
+    stream;
+  - `rtl/slice/pa_slice.sv:230`, `!read_batch_end` stuck at 1 (slice 2's `status_idle`): in that
+    cycle the slot allocator is never idle, which `make proofs` proves on a model of the two units;
+  - `rtl/top/pa_binner_setup.sv:219`, the entry FIFO's reset stuck at 1 (`vector_valid`): the flag
+    clears by the second cycle of any reset, and every reset lasts at least four;
+  - `rtl/top/pa_tile_write_buffer.sv:181`, the port pick's condition stuck at 0 (entry 9 written back
+    by port 0 only in the second pass): the order of write-backs is not visible at the ports.
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` (what `bash .ci/run` calls) | the test command: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), synthesis, the slice's layout through detailed placement, its equivalence with the RTL, early sign-off of both levels and the floorplan and scan target check |
+| `make ci` (what `bash .ci/run` calls) | the test command: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), synthesis, the slice's layout through detailed placement, its equivalence with the RTL, early sign-off of both levels, the floorplan and scan target check and the proofs |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command in full on each level and on the shift workload for power and drop, then the project's own checks on the final layouts and the flat timing; every step runs and a line each reports it. `SIGNOFF_OPTIONS=--release` applies the release bars, `--record` renews `runs/signoff.csv` |
 | `make handoff`, `make check-views` | the hand-off views of both levels, and their read-back in fresh timing sessions |
 | `make synth` | synthesis of both levels |
@@ -131,6 +143,7 @@ width that tapped rows and the macros' pin access need.
 | `make alioth_pa-final alioth_pa-gds` | the top's routed database and GDS, on the slice's views |
 | `make LEVEL-scan`, `LEVEL-reset`, `LEVEL-clocks`, `LEVEL-chains`, `LEVEL-vt`, `LEVEL-targets`, `alioth_pa-flat` | the project's own checks |
 | `make LEVEL-routed_picture` | the layout picture of a routed level |
+| `make proofs` | the proofs behind the reading of the bench's surviving mutants (`tests/proofs`) |
 
 The design is judged by the machine's `signoff` command, which the project needs beside the design
 tools; only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and equivalence
@@ -143,7 +156,7 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/`, `top/` |
 | `models/` | behavioural models of the three SRAM macros |
 | `model/` | bit-accurate reference model and the case generator |
-| `tb/`, `tests/` | testbenches, generated cases, scan shift and reset checks |
+| `tb/`, `tests/` | testbenches, generated cases, scan shift and reset checks, proofs |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, repair, hand-off, picture and check scripts |
 | `tools/` | make include, synthesis script, equivalence job, the tool versions and steps |
