@@ -1,13 +1,6 @@
-design = "designs/alioth_pa.json"
-
 # the top is timed, simulated and traced flat over its four slices, which takes several times a
 # block's time
 patience = 3
-
-[files]
-synth = "build/alioth_pa/synth.v"
-def = "build/alioth_pa/final.def"
-gds = "build/alioth_pa/final.gds"
 
 [[mode]]
 name = "func"
