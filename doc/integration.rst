@@ -24,9 +24,10 @@ both levels. Its ``MANIFEST`` gives the commit, whether the tree was clean,
 and the SHA-256 of each file. ``make check-views`` then reads each level's
 views back in a fresh timing session for every mode and corner, and fails on
 a file that does not read whole, a constraint that matches nothing or an
-endpoint that nothing constrains. It also times the top's Liberty view
-against flat timing of both levels' netlists and parasitics at the top's
-ports.
+endpoint that nothing constrains. It also times the top's Liberty view of
+each mode against flat timing of both levels' netlists and parasitics at the
+top's ports, and fails where the two differ by more than 5% of the port's
+clock period.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +49,10 @@ ports.
        corner alone, from the functional constraints without the ports'
        driving cell, so that the view's arcs hold no cell of the chip around
        it
+   * - ``alioth_pa_shift_slow.lib``, ``alioth_pa_capture_slow.lib`` and the
+       other corners
+     - top
+     - the same for shift and capture, from the mode's constraints
    * - ``LEVEL.v``
      - both
      - the routed netlist, scan chains stitched
@@ -64,6 +69,79 @@ ports.
 The SRAM views are the kit's ``fakeram`` models, which have a typical corner
 alone, so every timing figure that passes through a macro, and every power
 figure of a macro, is an estimate.
+
+The Liberty views hold the block's 5% on-chip variation in their setup and
+hold checks, but the timer writes their clock-to-output arcs at nominal
+delay. The chip must therefore derate the views' cell delays by at least 5%
+each way, as the top does with the slice's view, and must not derate their
+checks again. Timed without that derate, every output reads about 5% of its
+clock-to-output delay more slack on both setup and hold than flat timing
+gives, and a chip that cannot derate the views must keep that much margin.
+The largest case is ``scan_out[3]`` (last column below), whose clock-to-output
+runs 1.2 to 1.4 ns at SS from slice 3's last chain flop across the block to
+the west edge. In the functional mode the scan outputs carry ordinary
+registers of slice 3 (``scan_out[3]`` a bit of its primitive buffer) and are
+not timed, but the views still give them arcs. On the functional ports the
+largest case is 35.6 ps of hold at ``vtx0_ready`` at SS.
+
+The shift and capture views relate every arc to ``test_clk``, because a
+Liberty view cannot hold the shift-clock divider. They give neither the
+division by four nor which ``test_clk`` edge raises a port's phase, so the
+chip times each port against its phase as listed under Pins, counting from
+the edge that raises that phase. The check times both sides against
+``test_clk`` itself, with launch and capture one ``test_clk`` period apart,
+so it compares the arcs but not the phase budgets, and its 5% is 125 ps.
+
+``make check-views`` gave these figures on the layouts in ``build/`` at
+commit 8960c42. A difference is the view's slack less flat timing's, and the
+last column is the view timed without the derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 12 10 29 29
+
+   * - Mode
+     - Corner
+     - Port checks
+     - Over 5%
+     - Largest difference
+     - Without the derate
+   * - func
+     - SS
+     - 2,304
+     - 0
+     - -5.0 ps, setup at ``vtx0_ready``
+     - +66.6 ps, hold at ``scan_out[3]``, 8 over 5%
+   * - func
+     - FF
+     - 2,304
+     - 0
+     - -3.5 ps, setup at ``vtx0_ready``
+     - +36.7 ps, hold at ``scan_out[3]``
+   * - shift
+     - SS
+     - 2,310
+     - 0
+     - -27.7 ps, hold at ``reg_rst_n``
+     - +72.3 ps, hold at ``scan_out[3]``
+   * - shift
+     - FF
+     - 2,310
+     - 0
+     - -13.5 ps, hold at ``reg_rst_n``
+     - +39.5 ps, hold at ``scan_out[3]``
+   * - capture
+     - SS
+     - 2,310
+     - 0
+     - -27.7 ps, hold at ``reg_rst_n``
+     - +72.3 ps, hold at ``scan_out[3]``
+   * - capture
+     - FF
+     - 2,310
+     - 0
+     - -13.5 ps, hold at ``reg_rst_n``
+     - +39.5 ps, hold at ``scan_out[3]``
 
 
 Pins

@@ -63,14 +63,20 @@ class Report:
             self.say(f"PASS {name}: {passed_detail}")
 
 
-def expected_files(level):
+def timing_view(views, level, mode, corner):
+    """The functional timing view carries no mode in its name, as the level above reads it."""
+    return views / (f"{level}_{corner}.lib" if mode == "func" else f"{level}_{mode}_{corner}.lib")
+
+
+def expected_files(level, view_modes):
     names = [f"{level}.gds", f"{level}.lef", f"{level}.v"]
     names += [f"{level}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     names += [f"{level}.{mode}.sdc" for mode in MODES]
-    return names
+    names += [timing_view(pathlib.Path(), level, mode, corner).name for mode in view_modes for corner in CORNERS]
+    return list(dict.fromkeys(names))
 
 
-def check_manifest(views, level):
+def check_manifest(views, level, view_modes):
     """Every view is present and matches the checksum that the manifest gives it."""
     manifest = views / "MANIFEST"
     if not manifest.is_file():
@@ -83,7 +89,8 @@ def check_manifest(views, level):
             listed[words[1]] = words[0]
         elif words[:1] == ["commit"]:
             commit = " ".join(words[1:])
-    problems = [f"{name} is not in the manifest" for name in expected_files(level) if name not in listed]
+    problems = [f"{name} is not in the manifest" for name in expected_files(level, view_modes)
+                if name not in listed]
     for name, digest in sorted(listed.items()):
         path = views / name
         if not path.is_file():
@@ -245,7 +252,7 @@ def lefs(options, level_macros, block_lef=None):
 def check_level(options, report):
     level = options.level
     views = options.views
-    problems, detail = check_manifest(views, level)
+    problems, detail = check_manifest(views, level, options.view_modes)
     report.check(f"{level} manifest", problems, detail)
 
     spefs = {}
@@ -287,11 +294,14 @@ def check_level(options, report):
 
 
 def clock_roots(sdc_path):
-    """Each clock of a written constraints file traced to its clock port, with that port's period."""
+    """Each port budget's clock of a written constraints file traced to its clock port, with that port's
+    period, and the generated clocks that stem from those ports, which flat timing needs to clock the
+    registers behind a divider."""
     ports = {}
     parents = {}
     delays = {}
     kept = []
+    generated = {}
     for line in sdc_path.read_text().splitlines():
         found = CLOCK.match(line)
         if found:
@@ -301,6 +311,7 @@ def clock_roots(sdc_path):
         if found:
             master = MASTER.search(line)
             parents[found.group(1)] = ("clock", master.group(1)) if master else (found.group(2), found.group(3))
+            generated[found.group(1)] = line
             continue
         found = PORT_DELAY.match(line)
         if found:
@@ -321,16 +332,21 @@ def clock_roots(sdc_path):
             clock = name
         return None
 
-    return {port: (direction, root(clock)) for port, (direction, clock) in delays.items()}, kept
+    budgets = {port: (direction, root(clock)) for port, (direction, clock) in delays.items()}
+    roots = {value[1] for value in budgets.values() if value[1]}
+    clocks = [line for name, line in generated.items() if root(name) in roots]
+    return budgets, kept, clocks
 
 
-def comparison_constraints(options, path, roots, kept, derates):
+def comparison_constraints(options, path, roots, kept, generated, derates):
     """Constraints that both the flat netlist and the level's timing view can read: clocks on their ports,
-    and every port at no delay against the clock port behind its budget."""
+    and every port at no delay against the clock port behind its budget. The flat side adds the generated
+    clocks on the level's own pins."""
     lines = []
     clocks = sorted({value[1] for value in roots.values() if value[1]})
     for port, period in clocks:
         lines.append(f"create_clock -name {port} -period {period} [get_ports {{{port}}}]")
+    lines += generated
     lines += kept
     for port, (direction, clock) in sorted(roots.items()):
         if clock:
@@ -367,82 +383,119 @@ def write_wrapper(netlist, level, path):
                     f"\n{level} u_{level} (\n    {connections});\nendmodule\n")
 
 
-def compare(options, report):
-    """The level's timing view at its ports against the flat netlist of the same views."""
+def differences(view, flat, periods):
+    """Each port check that both sides time, or either side alone, with the view's slack less the flat one."""
+    found = []
+    for port, period in sorted(periods.items()):
+        for kind in ("setup", "hold"):
+            view_slack = view.get(port, {}).get(kind)
+            flat_slack = flat.get(port, {}).get(kind)
+            if view_slack is None and flat_slack is None:
+                continue
+            difference = None if view_slack is None or flat_slack is None else view_slack - flat_slack
+            found.append((period, port, kind, view_slack, flat_slack, difference))
+    return found
+
+
+def worst(found):
+    timed = [item for item in found if item[5] is not None]
+    return max(timed, key=lambda item: abs(item[5])) if timed else None
+
+
+def over_share(found):
+    return [item for item in found if item[5] is None or abs(item[5]) > COMPARE_SHARE * item[0]]
+
+
+def compare(options, report, mode, wrapper):
+    """The level's timing view of one mode at its ports against flat timing of the same views."""
     level = options.level
     views = options.views
-    func = views / f"{level}.func.sdc"
-    roots, kept = clock_roots(func)
-    derates = [line for sdc in (func, options.block_views / f"{options.block}.func.sdc")
-               for line in sdc.read_text().splitlines() if line.startswith("set_timing_derate")]
-    wrapper = options.work / f"{level}_wrapper.v"
-    write_wrapper(views / f"{level}.v", level, wrapper)
-    model_sdc = options.work / "compare_model.sdc"
-    flat_sdc = options.work / "compare_flat.sdc"
-    comparison_constraints(options, model_sdc, roots, kept, [])
-    comparison_constraints(options, flat_sdc, roots, kept, derates)
+    sdc = views / f"{level}.{mode}.sdc"
+    roots, kept, generated = clock_roots(sdc)
+    derates = [line for path in (sdc, options.block_views / f"{options.block}.{mode}.sdc")
+               for line in path.read_text().splitlines() if line.startswith("set_timing_derate")]
+
+    # the timing model holds the level's derate in its setup and hold checks but leaves it out of its
+    # clock-to-output arcs, so the view takes the derate of cell and net delays that the level above
+    # applies to it, as the top applies its own to the slice's view; a bare session shows what is lost
+    # without it
+    level_derates = [line for line in sdc.read_text().splitlines()
+                     if line.startswith("set_timing_derate") and "[" not in line]
+    constraints = {side: options.work / f"compare_{mode}_{side}.sdc" for side in ("view", "bare", "flat")}
+    comparison_constraints(options, constraints["view"], roots, kept, [], level_derates)
+    comparison_constraints(options, constraints["bare"], roots, kept, [], [])
+    comparison_constraints(options, constraints["flat"], roots, kept, generated, derates)
     periods = {port: clock[1] for port, (direction, clock) in roots.items() if clock}
-    report.say(f"{level} timing view against flat timing, func mode: {len(periods)} ports with a budget, every one "
-               f"at no delay against its clock port; the flat side takes both levels' derates, which the view "
-               f"holds already")
+    clocks = sorted({f"{clock[0]} {clock[1]:.0f} ps" for direction, clock in roots.values() if clock})
+    report.say(f"{level} timing view against flat timing, {mode} mode: {len(periods)} ports with a budget, every "
+               f"one at no delay against its clock port ({', '.join(clocks)}); the view takes the level's derate "
+               f"of cell and net delays, the flat side both levels' derates")
+    divided = [line.split()[2] for line in generated if "-edges" in line or "-divide_by" in line]
+    if divided:
+        report.say(f"  the view carries no divided clock, so both sides time the ports behind {', '.join(divided)} "
+                   f"against the clock port, with launch and capture one of its periods apart, and not against "
+                   f"their own budgets")
+    if not periods:
+        report.check(f"{level} {mode} view against flat", [f"no port of {sdc} has a budget to compare"], "")
+        return
 
     for corner in COMPARE_CORNERS:
+        block_spef = options.block_views / f"{options.block}_{corner}.spef"
         model = {"CORNERS": corner, "MACROS": "", "BLOCK_LIBS": "",
                  "LEFS": " ".join(list(options.kit_lefs) + [str(views / f"{level}.lef")]),
-                 "VIEW_LIBS": str(views / f"{level}_{corner}.lib"), "NETLISTS": str(wrapper),
-                 "DESIGN": f"{level}_wrapper", "BLOCK_SPEFS": "", "SPEF": "", "SDC": str(model_sdc),
-                 "PORT_SLACKS": "1"}
-        block_spef = options.block_views / f"{options.block}_{corner}.spef"
+                 "VIEW_LIBS": str(timing_view(views, level, mode, corner)), "NETLISTS": str(wrapper),
+                 "DESIGN": f"{level}_wrapper", "BLOCK_SPEFS": "", "SPEF": "", "PORT_SLACKS": "1"}
         flat = {"CORNERS": corner, "MACROS": " ".join(options.macros + options.block_macros), "BLOCK_LIBS": "",
                 "LEFS": " ".join(lefs(options, options.macros + options.block_macros)), "VIEW_LIBS": "",
                 "NETLISTS": f"{options.block_views / (options.block + '.v')} {views / (level + '.v')}",
                 "DESIGN": level, "BLOCK_SPEFS": " ".join(f"{instance} {block_spef}" for instance in options.instances),
-                "SPEF": str(views / f"{level}_{corner}.spef"), "SDC": str(flat_sdc), "PORT_SLACKS": "1"}
+                "SPEF": str(views / f"{level}_{corner}.spef"), "PORT_SLACKS": "1"}
         sides = {}
         problems = []
-        for side, settings in (("view", model), ("flat", flat)):
-            name = f"compare_{side}_{corner}"
+        for side, settings in (("view", model), ("bare", model), ("flat", flat)):
+            name = f"compare_{mode}_{side}_{corner}"
             try:
-                found, detail, _ = judge_session(options, name, settings, {level, f"{level}_wrapper"}, set())
+                found, detail, _ = judge_session(options, name, dict(settings, SDC=str(constraints[side])),
+                                                 {level, f"{level}_wrapper"}, set())
             except Failure as failure:
                 found, detail = [str(failure)], ""
             # the comparison's own constraints leave some endpoints unconstrained, which is no fault of the views
-            problems += [f"{side}: {problem}" for problem in found if not problem.startswith("check_setup")]
-            if not problems:
+            found = [f"{side}: {problem}" for problem in found if not problem.startswith("check_setup")]
+            problems += found
+            if not found:
                 sides[side] = read_port_slacks(options.work / f"{name}.ports")
+        name = f"{level} {mode} view against flat {corner}"
         if problems:
-            report.check(f"{level} view against flat {corner}", problems, "")
+            report.check(name, problems, "")
             continue
 
-        differing = []
-        compared = 0
-        largest = (0.0, "", "")
-        for port, period in sorted(periods.items()):
-            for kind in ("setup", "hold"):
-                view_slack = sides["view"].get(port, {}).get(kind)
-                flat_slack = sides["flat"].get(port, {}).get(kind)
-                if view_slack is None and flat_slack is None:
-                    continue
-                compared += 1
-                if view_slack is None or flat_slack is None:
-                    differing.append((period, port, kind, view_slack, flat_slack, None))
-                    continue
-                if abs(view_slack - flat_slack) > abs(largest[0]):
-                    largest = (view_slack - flat_slack, port, kind)
-                if abs(view_slack - flat_slack) > COMPARE_SHARE * period:
-                    differing.append((period, port, kind, view_slack, flat_slack, view_slack - flat_slack))
-        report.say(f"{level} view against flat {corner}: {compared} port checks, {len(differing)} differ by more "
-                   f"than {COMPARE_SHARE:.0%} of their period; the largest difference is {largest[0]:+.1f} ps, "
-                   f"{largest[2]} at {largest[1]}, the view less the flat timing")
+        found = differences(sides["view"], sides["flat"], periods)
+        differing = over_share(found)
         differing.sort(key=lambda item: -abs(item[5]) if item[5] is not None else -1e9)
-        for period, port, kind, view_slack, flat_slack, difference in differing[:options.list_ports]:
-            shown = lambda value: "none" if value is None else f"{value:.1f}"
-            report.say(f"  {port} {kind}: view {shown(view_slack)} ps, flat {shown(flat_slack)} ps, period {period:.0f}")
-        if len(differing) > options.list_ports:
-            report.say(f"  and {len(differing) - options.list_ports} more, in {options.work}/differences_{corner}.txt")
-        (options.work / f"differences_{corner}.txt").write_text("".join(
+        (options.work / f"differences_{mode}_{corner}.txt").write_text("".join(
             f"{port} {kind} view {view_slack} flat {flat_slack} period {period}\n"
             for period, port, kind, view_slack, flat_slack, difference in differing))
+        shown = lambda value: "none" if value is None else f"{value:.1f}"
+        largest = worst(found)
+        if not found:
+            problems = ["neither side times any port with a budget"]
+        elif differing:
+            problems = [f"{len(differing)} of {len(found)} port checks differ by more than {COMPARE_SHARE:.0%} of "
+                        f"their period, listed in {options.work}/differences_{mode}_{corner}.txt"]
+            problems += [f"{port} {kind}: view {shown(view_slack)} ps, flat {shown(flat_slack)} ps, "
+                         f"period {period:.0f}" for period, port, kind, view_slack, flat_slack, _ in differing]
+        detail = f"{len(found)} port checks, none differs by more than {COMPARE_SHARE:.0%} of its period"
+        if largest:
+            detail += (f"; the largest difference is {largest[5]:+.1f} ps, {largest[2]} at {largest[1]}, "
+                       f"the view less the flat timing")
+        report.check(name, problems, detail)
+
+        bare = differences(sides["bare"], sides["flat"], periods)
+        largest = worst(bare)
+        if largest:
+            report.say(f"  without a derate on the view, {len(over_share(bare))} port checks differ by more than "
+                       f"{COMPARE_SHARE:.0%}; the largest difference is {largest[5]:+.1f} ps, {largest[2]} at "
+                       f"{largest[1]}")
 
 
 def main():
@@ -457,8 +510,9 @@ def main():
     parser.add_argument("--kit-lefs", nargs="+", required=True, help="technology LEF first, then the cells'")
     parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
-    parser.add_argument("--compare", action="store_true", help="time the level's view against flat timing")
-    parser.add_argument("--list-ports", type=int, default=20)
+    parser.add_argument("--view-modes", nargs="+", default=["func"], choices=MODES,
+                        help="modes with a timing view of their own")
+    parser.add_argument("--compare", action="store_true", help="time the level's views against flat timing")
     parser.add_argument("--runner", required=True, help="command that runs a Tcl script in a timing session")
     parser.add_argument("--work", required=True, type=pathlib.Path)
     parser.add_argument("--timeout", type=float, default=1800)
@@ -474,10 +528,13 @@ def main():
 
     check_level(options, report)
     if options.compare:
-        try:
-            compare(options, report)
-        except (Failure, OSError) as failure:
-            report.check(f"{options.level} view against flat", [str(failure)], "")
+        wrapper = options.work / f"{options.level}_wrapper.v"
+        for mode in [mode for mode in MODES if mode in options.view_modes]:
+            try:
+                write_wrapper(options.views / f"{options.level}.v", options.level, wrapper)
+                compare(options, report, mode, wrapper)
+            except (Failure, OSError) as failure:
+                report.check(f"{options.level} {mode} view against flat", [str(failure)], "")
 
     report.say(f"{options.level} views: {'FAIL' if report.failed else 'PASS'}, {report.failed} failed")
     text.write_text("\n".join(report.lines) + "\n")
