@@ -27,11 +27,12 @@ design_clocks = $(shell python3 -c 'import json, sys; print(*[c["port"] for c in
 all: synth
 
 # each step runs again only when the content of its inputs changes: its key holds their hashes and the
-# tools' versions, and is rewritten only when these differ, so an input rebuilt alike redoes nothing
+# tools' versions, and is rewritten only when these differ, so an input rebuilt alike redoes nothing. The
+# new key is written under a name of its own, since makes that run side by side may check one key at once.
 %.key: FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(TOOL_VERSIONS)'; sha256sum $(sort $(filter-out FORCE,$^)); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(TOOL_VERSIONS)'; sha256sum $(sort $(filter-out FORCE,$^)); } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 # a missing script or setting stops the step that needs it
 flow/%:
@@ -130,14 +131,15 @@ $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb ;
 # functional ECO of the released top: the patched netlist's new and changed registers and their cones
 # brought into the routed database (flow/eco_cones.py plans it, flow/functional_eco.tcl builds it)
 ifeq ($(LEVEL),alioth_pa)
+include flow/functional_eco.mk
 ECO_LIBERTY := $(foreach group,SIMPLE AO OA INVBUF,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz))
 $(ECO_RESULTS)/eco.key: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/scan_order.txt $(NETLIST) \
-  $(ECO_RESULTS)/synth.v flow/eco_cones.py flow/functional_eco.tcl $(CORNER_SCRIPTS) $(LAYOUT_INPUTS)
+  $(ECO_RESULTS)/synth.v flow/eco_cones.py flow/functional_eco.tcl flow/functional_eco.mk $(CORNER_SCRIPTS) $(LAYOUT_INPUTS)
 $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/eco.key
 	python3 flow/eco_cones.py --released $(NETLIST) --patched $(ECO_RESULTS)/synth.v --lef $(PLAN_LEFS) $(BLOCK_LEFS) \
 	  --liberty $(ECO_LIBERTY) --plan $(ECO_RESULTS)/eco_plan.tcl --figures $(ECO_RESULTS)/eco_plan.txt
 	ECO_START=$(RESULTS_DIR)/final.odb ECO_START_SPEF=$(RESULTS_DIR)/final.spef ECO_DIR=$(ECO_RESULTS) \
-	  ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl SCAN_ORDER=$(RESULTS_DIR)/scan_order.txt ECO_ENABLE_EXTRA=0 ECO_ROUNDS=2 ECO_HOLD_MARGIN_NM=0 \
+	  ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl SCAN_ORDER=$(RESULTS_DIR)/scan_order.txt \
 	  $(call layout_stage,flow/functional_eco.tcl,$(ECO_RESULTS)/eco.log)
 $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.spef $(ECO_RESULTS)/scan_order.txt: $(ECO_RESULTS)/final.odb ;
 .PHONY: functional_eco

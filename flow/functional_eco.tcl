@@ -343,8 +343,8 @@ foreach inst $new_cells {
 }
 say "inputs_taken_from_buffer_copies $retapped"
 
-# clock: the new registers all on one leaf of the core clock tree, the one nearest their centre, so that
-# the counter's own paths see no skew between leaves
+# clock: the new registers on the leaves of the core clock tree nearest their centre, each leaf filled up
+# to the sinks that the project's clock check allows a leaf, so that the counter's paths span few leaves
 set busy [dict get $registers u_frame_control.busy]
 set busy_leaf [[$busy findITerm CLK] getNet]
 regexp {^clknet_leaf_\d+_(.*)$} [$busy_leaf getName] -> root
@@ -357,27 +357,33 @@ foreach inst $added {
 }
 set centre_x [expr {$centre_x / [llength $added]}]
 set centre_y [expr {$centre_y / [llength $added]}]
-set leaf ""
-set leaf_count 0
+set leaves {}
 foreach net [$block getNets] {
   if {![regexp "^clknet_leaf_\\d+_[string map {[ \\[ ] \\]} $root]\$" [$net getName]]} continue
-  incr leaf_count
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} continue
     lassign [anchor [$iterm getInst]] x y
-    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    if {$leaf eq "" || $distance < $leaf_distance} {
-      set leaf $net
-      set leaf_distance $distance
-      set leaf_sinks [expr {[llength [$net getITerms]] - 1}]
-    }
+    lappend leaves [list [expr {abs($x - $centre_x) + abs($y - $centre_y)}] $net $x $y \
+      [expr {[llength [$net getITerms]] - 1}]]
   }
 }
-foreach inst $added {
-  [$inst findITerm CLK] connect $leaf
+say "core_clock_leaves [llength $leaves]"
+set waiting $added
+foreach leaf [lsort -integer -index 0 $leaves] {
+  lassign $leaf distance net x y sinks
+  set room [expr {$::env(ECO_LEAF_SINKS) - $sinks}]
+  if {$room <= 0} continue
+  set nearest [lsort -integer -index 0 [lmap inst $waiting {
+    lassign [anchor $inst] inst_x inst_y
+    list [expr {abs($inst_x - $x) + abs($inst_y - $y)}] $inst
+  }]]
+  foreach entry [lrange $nearest 0 [expr {$room - 1}]] {
+    [[lindex $entry 1] findITerm CLK] connect $net
+  }
+  say "clock_leaf_joined [$net getName] with [expr {min($room, [llength $waiting])}] sinks added to $sinks"
+  set waiting [lmap entry [lrange $nearest $room end] { lindex $entry 1 }]
+  if {![llength $waiting]} break
 }
-say "core_clock_leaves $leaf_count"
-say "clock_leaf_joined [$leaf getName] with [llength $added] sinks added to $leaf_sinks"
 
 # scan: the new registers join chain 0 after the busy flag, on the core clock's phase 0, in an order that
 # walks from one to the nearest next; scan enable comes from the nearest buffers of its tree with room
@@ -531,7 +537,7 @@ proc hold_wires {margin} {
       }
     }
   }
-  set low_layers {M1 V1 M2}
+  set low_layers $::env(ECO_FREE_LAYERS)
   set shapes [odb::dbWireShapeItr]
   set shape [odb::dbShape]
   set held {}
