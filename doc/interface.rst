@@ -798,6 +798,11 @@ returns every register to its reset value.
      - RO
      - 0
      - units written in the frame
+   * - 0x40
+     - FRAME_CYCLES
+     - RO
+     - 0
+     - ``clk`` cycles of the frame with BUSY at 1 (from release 1.1)
 
 The low bits of a base register below its field read 0 and are ignored, so a
 base is always aligned. A limit value above its stated maximum is reserved.
@@ -833,6 +838,46 @@ both been low for at least four ``reg_clk`` cycles, the request is taken at
 the first rising edge of ``reg_clk`` at which ``csr_req`` is high. A ``clk``
 edge within a setup time of that ``reg_clk`` edge may or may not be counted,
 so the access can come one cycle later.
+
+Frame cycles
+------------
+
+FRAME_CYCLES counts the ``clk`` cycles in which STATUS.BUSY is 1, so that the
+driver can find each frame's rate from it and PRIM_COUNT. The cycles below are
+numbered at the ports. The frame's first vertex is transferred at any
+``vtxI`` port in cycle *v*, and the frame's last B response in cycle *b*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event
+     - Cycle
+   * - FRAME_CYCLES restarts from 0
+     - at the end of *v* + 1
+   * - first cycle with BUSY at 1
+     - *v* + 2
+   * - last cycle with BUSY at 1, FLUSH_DONE set at its end
+     - *b* + 3
+   * - count of the frame
+     - *b* - *v* + 2
+
+A read returns the count at the end of its access cycle *a*, which is the
+number of cycles from *v* + 2 up to and including *a* with BUSY at 1. While
+the frame runs a read returns *a* - *v* - 1. A read with *a* = *v* + 1 returns
+0, and one with *a* <= *v* returns the previous frame's count. Once
+FLUSH_DONE reads 1, FRAME_CYCLES returns the whole count *b* - *v* + 2 until
+the count next restarts. The count saturates at 0xFFFFFFFF, about 4.3 s at
+1.0 GHz, and holds that value until it restarts or a core reset clears it.
+
+A frame with no vertices has no cycle with BUSY at 1. Its flush clears the
+count as it sets FLUSH_DONE, so reads return the previous frame's count until
+FLUSH_DONE reads 1, and 0 from then on.
+
+``rst_n`` and ``por_n`` each clear the count with the rest of the core, and
+the first access after either reset ends reads 0. ``reg_rst_n`` does not
+touch the count, so a read in the first ``reg_clk`` cycle after it ends
+returns the running count.
 
 
 Frames
@@ -1046,6 +1091,9 @@ Requests that meet
        WRITE_IGNORED
    * - a W1C write to a flag that an event sets in the same cycle
      - the flag stays set
+   * - a read of FRAME_CYCLES around the frame's first vertex
+     - the previous frame's count up to access cycle *v*, 0 in *v* + 1, then
+       the running count (section Frame cycles)
    * - CONTROL.FLUSH while a flush runs
      - ignored, no flag
    * - a register access during a core reset
