@@ -2,12 +2,13 @@
 mutants.
 
 Each proof names a model in this folder, the RTL it takes, the signal that must stay 0 and the result
-it must give. A model may take a changed copy of an RTL module, which this script writes from the RTL
-file by one text replacement and a new module name, so that no copy of the RTL is kept. Every claim
-has a control that must be refuted: the opposite claim, or a change that does alter what the block
-sends. A proof passes only when the solver prints its success line and no failure, and a control only
-when the solver finds a counterexample. A time-out, a crash, a replacement that does not match the
-RTL exactly once, or a log with neither line fails.
+it must give, and may set the start of some registers (the rest start at zero). A model may take a
+changed copy of an RTL module, which this script writes from the RTL file by one text replacement and a
+new module name, so that no copy of the RTL is kept. Every claim has a control that must be refuted:
+the opposite claim, or a change that does alter what the block sends. A proof passes only when the
+solver prints its success line and no failure, and a control only when the solver finds a
+counterexample. A time-out, a crash, a replacement that does not match the RTL exactly once, or a log
+with neither line fails.
 """
 
 import argparse
@@ -33,6 +34,16 @@ SLICE_MODEL = {"model": "slice_batch_end.sv", "top": "slice_batch_end",
                "rtl": ["rtl/slice/pa_slot_allocator.sv", "rtl/slice/pa_index_front_end.sv"]}
 STREAM_MODEL = {"model": "prim_stream_pair.sv", "top": "prim_stream_pair", "rtl": ["rtl/top/pa_stream_primitive.sv"]}
 
+# the functional ECO's frame control, from the patched copy that make eco-source writes. The base case starts
+# three cycles before the count saturates, in a frame that is running, which is a reachable state.
+FRAME_CONTROL = "build/eco/source/rtl/top/pa_frame_control.sv"
+FRAME_MODEL = {"model": "frame_cycles_bound.sv", "top": "frame_cycles_bound", "rtl": [FRAME_CONTROL],
+               "init": {"control.u_frame_control.cycle_count": "32'hFFFFFFFD",
+                        "control.u_frame_control.byte_full": "4'b1110",
+                        "control.u_frame_control.busy": "1'b1",
+                        "control.u_frame_control.busy_before": "1'b1",
+                        "control.u_frame_control.core_reset_n": "1'b1"}}
+
 
 def stream_change(replacement):
     return dict(STREAM_MODEL, change={"rtl": "rtl/top/pa_stream_primitive.sv", "module": "pa_stream_primitive",
@@ -56,6 +67,12 @@ PROOFS = [
     dict(byte_not_loaded(13, 0), expect="proof",
          name="primitive stream: byte 13 not loaded at offset 13 changes no strobed byte (mutant 96)"),
     dict(byte_not_loaded(5, 0), expect="refuted", name="control: byte 5 not loaded at offset 5"),
+    dict(FRAME_MODEL, expect="proof",
+         name="frame cycles: the count saturates at all ones and otherwise only counts up by one while busy"),
+    dict(FRAME_MODEL, parameters={"CHANGED": 1}, expect="refuted",
+         change={"rtl": FRAME_CONTROL, "module": "pa_frame_control",
+                 "old": "busy && !first_busy && byte_full != 4'b1111;", "new": "busy && !first_busy;"},
+         name="control: frame cycles without the saturation test"),
 ]
 
 
@@ -78,6 +95,7 @@ def run(number, proof, work):
             return error, None
         files.append(copy)
     parameters = " ".join("-G %s=%d" % item for item in proof.get("parameters", {}).items())
+    starts = "".join("-set-init %s %s " % item for item in proof.get("init", {}).items())
     ys = work / ("proof%d.ys" % number)
     log = work / ("proof%d.log" % number)
     ys.write_text("\n".join([
@@ -86,7 +104,7 @@ def run(number, proof, work):
         "flatten",
         "memory",
         "opt -fast",
-        "sat -tempinduct -prove bad 0 -set-init-zero -maxsteps %d" % MAX_STEPS,
+        "sat -tempinduct -prove bad 0 -set-init-zero %s-maxsteps %d" % (starts, MAX_STEPS),
         "",
     ]))
     if log.exists():
