@@ -385,42 +385,66 @@ foreach leaf [lsort -integer -index 0 $leaves] {
   if {![llength $waiting]} break
 }
 
-# scan: the new registers join chain 0 after the busy flag, on the core clock's phase 0, in an order that
-# walks from one to the nearest next; scan enable comes from the nearest buffers of its tree with room
+# scan enable: the new registers get buffers of their own among them, each fed from the nearest net of the
+# released tree with room for one more load, since the released leaves nearby are full and a far one
+# carried them over the slew limit
 set enables {}
 foreach net [$block getNets] {
-  if {[string match scan_enable_* [$net getName]]} {
-    set sinks 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr sinks
-      }
-    }
-    if {$driver ne ""} {
-      dict set enables [$net getName] [list $net {*}[anchor $driver] $sinks]
+  if {![string match scan_enable_* [$net getName]]} continue
+  set sinks 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr sinks
     }
   }
+  if {$driver ne ""} {
+    dict set enables [$net getName] [list $net {*}[anchor $driver] $sinks]
+  }
 }
-foreach inst $added {
-  lassign [anchor $inst] x y
+set by_place [lsort -integer -index 1 [lsort -integer -index 2 [lmap inst $added { list $inst {*}[anchor $inst] }]]]
+set fanout $::env(SCAN_ENABLE_FANOUT)
+set groups [expr {([llength $by_place] + $fanout - 1) / $fanout}]
+for {set group 0} {$group < $groups} {incr group} {
+  set members [lrange $by_place [expr {$group * [llength $by_place] / $groups}] \
+    [expr {($group + 1) * [llength $by_place] / $groups - 1}]]
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 1]
+    incr sum_y [lindex $member 2]
+  }
+  set x [expr {$sum_x / [llength $members]}]
+  set y [expr {$sum_y / [llength $members]}]
+  set buffer [odb::dbInst_create $block [dict get $master_of $::env(SCAN_ENABLE_BUFFER)] scan_enable_buffer_eco$group]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block scan_enable_eco$group]
+  $net setSigType SIGNAL
+  [$buffer findITerm Y] connect $net
+  foreach member $members {
+    [[lindex $member 0] findITerm SE] connect $net
+  }
   set best ""
   dict for {name entry} $enables {
-    lassign $entry net enable_x enable_y sinks
-    if {$sinks >= $::env(SCAN_ENABLE_FANOUT) + $::env(ECO_ENABLE_EXTRA)} continue
+    lassign $entry enable_net enable_x enable_y sinks
+    if {$sinks >= $fanout + $::env(ECO_ENABLE_EXTRA)} continue
     set distance [expr {abs($enable_x - $x) + abs($enable_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $name
       set best_distance $distance
     }
   }
-  lassign [dict get $enables $best] net enable_x enable_y sinks
-  [$inst findITerm SE] connect $net
-  dict set enables $best [list $net $enable_x $enable_y [expr {$sinks + 1}]]
+  lassign [dict get $enables $best] enable_net enable_x enable_y sinks
+  [$buffer findITerm A] connect $enable_net
+  dict set enables $best [list $enable_net $enable_x $enable_y [expr {$sinks + 1}]]
+  say "scan_enable_buffer_eco$group drives [llength $members] registers from $best"
 }
 
+# scan: the new registers join chain 0 after the busy flag, on the core clock's phase 0, in an order that
+# walks from one to the nearest next
 set order_lines [split [string trimright [read [open $::env(SCAN_ORDER)]] \n] \n]
 set position [lsearch -exact $order_lines "flop [plain_name $busy] [[$busy getMaster] getName]"]
 set next_line [lindex $order_lines [expr {$position + 1}]]
@@ -624,27 +648,30 @@ proc extracted_slack {} {
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
-  list [worst_slack -max] [worst_slack -min]
+  with_output_to_variable violators {report_check_types -max_slew -max_capacitance -violators}
+  list [worst_slack -max] [worst_slack -min] [regexp -all {VIOLATED} $violators]
 }
 
 set touched {}
 repair_change eco_placed $pins_before
 route_touched $pins_before
-lassign [extracted_slack] setup_slack hold_slack
+lassign [extracted_slack] setup_slack hold_slack violators
 say "routed_setup_ps [format %.1f $setup_slack]"
 say "routed_hold_ps [format %.1f $hold_slack]"
+say "routed_slew_and_load_violators $violators"
 
 # what the first route left is repaired on the extracted wires, as a further round on the routed database
 set round 1
-while {($setup_slack < 0 || $hold_slack < 0) && $round <= $::env(ECO_ROUNDS)} {
+while {($setup_slack < 0 || $hold_slack < 0 || $violators) && $round <= $::env(ECO_ROUNDS)} {
   remove_fillers
   set pins_round [net_pins]
   global_route -start_incremental
   repair_change eco_round$round $pins_before
   route_touched $pins_round
-  lassign [extracted_slack] setup_slack hold_slack
+  lassign [extracted_slack] setup_slack hold_slack violators
   say "round_${round}_setup_ps [format %.1f $setup_slack]"
   say "round_${round}_hold_ps [format %.1f $hold_slack]"
+  say "round_${round}_slew_and_load_violators $violators"
   incr round
 }
 
