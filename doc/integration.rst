@@ -9,10 +9,15 @@ instances of one hardened slice ``pa_slice``, built in ASAP7 for 1.0 GHz at
 the slow corner. Its ports and behaviour are specified in *Alioth-PA
 interface*, and its floorplan and clocking in *Alioth-PA plan*.
 
-The figures below come from the release run (*Release, third run*) on commit
-442d6a4, unless another run is named. In that run the sign-off command with
-the release bars gave SIGNOFF PASS at both levels, and the project's own
-checks passed on the final layouts.
+Release 1.1 adds the FRAME_CYCLES register by a functional ECO on the routed
+top of release 1.0.1. Its pins, clocks, modes, supplies and views are those of
+1.0.1, and the top's views are built from the ECO's database.
+
+The figures below come from the release run of 1.1 (*Release 1.1*) on commit
+8f9bfc3, unless another run is named. In that run the sign-off command with
+the release bars gave SIGNOFF PASS on the slice and SIGNOFF OPEN on the
+ECO's top, whose one failed item is the ECO's own goal on rerouted nets, and
+the project's own checks passed on the final layouts.
 
 
 Views
@@ -82,7 +87,8 @@ runs 1.2 to 1.4 ns at SS from slice 3's last chain flop across the block to
 the west edge. In the functional mode the scan outputs carry ordinary
 registers of slice 3 (``scan_out[3]`` a bit of its primitive buffer) and are
 not timed, but the views still give them arcs. On the functional ports the
-largest case is 35.6 ps of hold at ``vtx0_ready`` at SS.
+largest case was 35.6 ps of hold at ``vtx0_ready`` at SS, on the views of
+release 1.0.1.
 
 The shift and capture views relate every arc to ``test_clk``, because a
 Liberty view cannot hold the shift-clock divider. They give neither the
@@ -92,8 +98,8 @@ the edge that raises that phase. The check times both sides against
 ``test_clk`` itself, with launch and capture one ``test_clk`` period apart,
 so it compares the arcs but not the phase budgets, and its 5% is 125 ps.
 
-``make check-views`` gave these figures on the layouts in ``build/`` at
-commit 8960c42. A difference is the view's slack less flat timing's, and the
+``make check-views`` gave these figures in the release run of 1.1, on the
+views of the slice and of the ECO's top. A difference is the view's slack less flat timing's, and the
 last column is the view timed without the derate.
 
 .. list-table::
@@ -122,25 +128,25 @@ last column is the view timed without the derate.
      - SS
      - 2,310
      - 0
-     - -27.7 ps, hold at ``reg_rst_n``
+     - -28.4 ps, hold at ``reg_rst_n``
      - +72.3 ps, hold at ``scan_out[3]``
    * - shift
      - FF
      - 2,310
      - 0
-     - -13.5 ps, hold at ``reg_rst_n``
+     - -13.9 ps, hold at ``reg_rst_n``
      - +39.5 ps, hold at ``scan_out[3]``
    * - capture
      - SS
      - 2,310
      - 0
-     - -27.7 ps, hold at ``reg_rst_n``
+     - -28.4 ps, hold at ``reg_rst_n``
      - +72.3 ps, hold at ``scan_out[3]``
    * - capture
      - FF
      - 2,310
      - 0
-     - -13.5 ps, hold at ``reg_rst_n``
+     - -13.9 ps, hold at ``reg_rst_n``
      - +39.5 ps, hold at ``scan_out[3]``
 
 
@@ -323,9 +329,9 @@ that slice's phase, just ahead of the slice.
    * - chains
      - 4, ``scan_in[j]`` to ``scan_out[j]``
    * - flops a chain, the whole block
-     - 5,473, 5,479, 5,479, 5,475
+     - 5,510, 5,479, 5,479, 5,475
    * - of these, at the top
-     - 2,801, 2,803, 2,803, 2,799
+     - 2,838, 2,803, 2,803, 2,799 (the ECO's 37 new registers in chain 0)
    * - of these, in each slice
      - 668, 669, 669, 669
    * - lockup latches
@@ -410,9 +416,9 @@ the shift workload scan shift with 50% data toggling. The SRAMs count at the
 requirements' fixed figures (3.0 mW for a 64x256, 1.5 mW for a 256x64,
 2.5 mW for a 256x128, at 1 GHz) in both workloads, which overstates shift. At
 the top each slice counts at its own sign-off power: the functional run's in
-the functional workload, and the shift run's figure of 21.65 mW,
-typed into ``signoff/alioth_pa_shift.toml``, in the shift workload; the release
-run measured 21.66 mW for the slice in that workload.
+the functional workload, and in the shift workload the figure of the slice's
+own shift run, which make writes from that run's report before the top's
+(``flow/shift_power.py``), 21.66 mW.
 
 
 What was not checked
@@ -425,12 +431,9 @@ What was not checked
   them.
 * Dynamic IR drop and electromigration were not analysed; the kit gives no
   current limits.
-* The hand-off check times the top's Liberty view against flat timing in the
-  functional mode alone. In the release run 8 of 2,304 port checks at SS
-  differ by more than 5% of the period, all at ``scan_out[3:0]``, where the
-  view reads up to 66.6 ps more slack than flat timing (66.6 ps of hold and
-  63.5 ps of setup at ``scan_out[3]``); at FF none does. The scan outputs are
-  timed in shift and capture, where sign-off passes them.
+* The views of the test modes relate every arc to ``test_clk``, so the
+  hand-off check compares their arcs with flat timing but not each shift
+  phase's budget (section Views).
 * Five mutants survive at the top's bench. They are listed in the README with
   the reason why no test at the ports catches them; those reasons come from
   reading the RTL and are not proofs.

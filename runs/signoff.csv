@@ -29,6 +29,36 @@ alioth_pa,setup_slack_ns,0.030822
 alioth_pa,synth_cells,39537
 alioth_pa,timed_endpoints,72699
 alioth_pa,wire_length_um,626623
+alioth_pa_eco,bench_axi_error_long_entries,0
+alioth_pa_eco,bench_core_reset_long_entries,0
+alioth_pa_eco,bench_culled_long_entries,0
+alioth_pa_eco,bench_culled_prims_per_kcycle,800
+alioth_pa_eco,bench_fresh_long_entries,0
+alioth_pa_eco,bench_fresh_prims_per_kcycle,421
+alioth_pa_eco,bench_limits_long_entries,0
+alioth_pa_eco,bench_long_entries,0
+alioth_pa_eco,bench_mixed_long_entries,110
+alioth_pa_eco,bench_multitile_long_entries,0
+alioth_pa_eco,bench_multitile_prims_per_kcycle,953
+alioth_pa_eco,bench_planes_long_entries,23
+alioth_pa_eco,bench_prims_per_kcycle,1002
+alioth_pa_eco,bench_shift_end_ns,241231
+alioth_pa_eco,bench_shift_start_ns,61232
+alioth_pa_eco,bench_strip_long_entries,0
+alioth_pa_eco,bench_strip_prims_per_kcycle,814
+alioth_pa_eco,cell_area_um2,8349.56
+alioth_pa_eco,core_area_um2,91352.4
+alioth_pa_eco,die_area_um2,91557.7
+alioth_pa_eco,excepted_endpoints,610
+alioth_pa_eco,exceptions,13
+alioth_pa_eco,hold_slack_ns,0.006983
+alioth_pa_eco,max_delays_ns,1
+alioth_pa_eco,period_ns,1
+alioth_pa_eco,power_mw,190.061
+alioth_pa_eco,setup_slack_ns,0.018229
+alioth_pa_eco,synth_cells,39849
+alioth_pa_eco,timed_endpoints,72921
+alioth_pa_eco,wire_length_um,624095
 pa_slice,bench_clipping_latency_max_cycles,9
 pa_slice,bench_latency_max_cycles,9
 pa_slice,bench_shift_end_ns,32100

@@ -11,7 +11,8 @@ corner (SS, 0.63 V, 100 C), as four copies of one hardened slice (`pa_slice`) un
 
 ![The routed top: four slices in a row along the north, the band of port buffers above them, and the strip below them with a staging SRAM and a column of two tile-state banks at each end](doc/images/alioth_pa_routed.png)
 
-The picture is the routed top of the release run, cells and macros without wires; the slice's is
+The picture is the ECO's routed top of the release run of 1.1, cells and macros without wires, drawn by
+`flow/picture.py`, and the drop maps are drawn by `flow/ir_picture.py` from that run's IR checks; the slice's is
 `doc/images/pa_slice_routed.png`. The static drop maps of the top in the functional and shift
 workloads, each rail at the scale of the top's 2.1% share, are `doc/images/alioth_pa_ir_func.png`
 and `doc/images/alioth_pa_ir_shift.png`; a slice is one node of that analysis, so its footprint
@@ -19,85 +20,117 @@ shows one figure.
 
 ## Status
 
-**Signed off at both levels.** In the release run, the sign-off command with the release bars gives
-SIGNOFF PASS on `pa_slice` (29 checks passed) and on `alioth_pa` (30 checks passed), both shift
-workloads pass power and static drop at both levels, and the project's own checks pass on the final
-layouts: the shift simulation of the routed netlists through every chain with the staggered phases, the four-state reset of the RTL and netlists, flat timing of the top with the slices in every mode and corner, clock insertion, skew and phase separation, chain balance, SLVT share, and the floorplan and scan target checks. `signoff/pending` is empty. What was not checked, and the figures that are estimates,
-are listed under *Not checked* below.
+**Release 1.1 is not signed off.** Its top is the released top of 1.0.1 with the FRAME_CYCLES
+register (0x40) brought in by a functional ECO on the routed database. In the release run the
+sign-off command gives SIGNOFF PASS on `pa_slice` with the release bars, and SIGNOFF FAIL on the ECO's
+configuration (`signoff/alioth_pa_eco.toml`): 28 checks pass, its frozen table, equivalence with the
+patched RTL, timing in every mode and corner, DRC and LVS among them, and two items fail. The ECO
+joined its 37 new registers to released scan-enable nets that had room for them but lay far away,
+so 25 pins of that branch, the new registers' SE pins the worst at 0.368 ns, exceed the slew limit of
+0.32 ns at SS (electrical). The ECO's own goal on rerouted nets is missed, 1,386 against at most
+1,200, and stands open in `signoff/pending`. Both shift workloads pass power and static drop, and
+the project's own checks pass on the ECO database: the shift simulation of the routed netlists
+through every chain with the staggered phases, the four-state reset of the RTL and netlist, flat
+timing with the slices in every mode and corner, clock insertion, skew and phase separation, chain
+balance, SLVT share, and the floorplan and scan target checks. The views build and read back.
 
-## Release 1.0.1
+After the release, commit c5889a0 gives the new registers scan-enable buffers of their own and
+repairs slew and load after the route. On the ECO database that it builds, sign-off's parasitics,
+electrical, slack, corners, frozen and placement groups pass (setup +18.2 ps in func at SS, hold
++21.1, +14.6 and +7.2 ps at SS, TT and FF), and so do the project's clock, flat timing, shift
+simulation, target, chain and SLVT checks. It has had no full sign-off run, and its rerouted nets
+(1,347) still miss the goal, so the head of the repository is not signed off either.
 
-The release is tagged `v1.0.1`, on the commit that carries this note. The commits after 442d6a4 add
-the proofs (`tests/proofs`, `make proofs`) and documents, and change nothing that `make signoff`
-builds or checks. It differs from `v1.0` in the top's bench alone: a backlog case that fills the
-slices' primitive queues behind the merge, and a check of the position intake's turns, which catch
-two mutants that survived in `v1.0` (*Top bench mutants, the seven survivors of the release run*).
-The RTL, constraints and layout flow are those of `v1.0`. Its figures come from the release run,
-*Release, third run* among the run records, on commit 442d6a4: a fresh clone with an empty `build/`,
-where `make signoff THREADS=8 SIGNOFF_OPTIONS=--release` rebuilt both levels from the RTL to GDS and
-ran the sign-off command in full with the release bars on each level, then the shift workload's power
-and drop, then the project's own checks on the final layouts. `make handoff` and `make check-views`
-followed in the same clone. The layouts it built are the same, byte for byte, as those of
-*Release, second run* (`final.def` of both levels compared), so the pictures, drawn from that run's
-layouts by `flow/picture.py` and `flow/ir_picture.py`, show them.
+What was not checked, and the figures that are estimates, are listed under *Not checked* below.
 
-What the release holds: the RTL, the bench and reference model, the constraints of both levels in the
-three modes, the layout flow and its checks, and the scripts that build the hand-off views (GDS of
-both levels with the slices merged into the top, LEF abstracts, Liberty for SS, TT and FF, routed
-netlists, SPEF for each corner and the constraints of each mode, under `build/handoff/LEVEL/` with a
-manifest of SHA-256 sums). None of the built files is committed: `make handoff` makes them from a
-clean checkout with the installed tools. *Alioth-PA integration notes* give
-the pins, clocks, test protocol, resets, supplies and the views.
+## Releases
 
-How to rebuild it: `make signoff` (2 hours 52 minutes on 8 threads in the release run, most of it the
-sign-off command at the top), then `make handoff` and `make check-views` (5 minutes together).
+| Tag | Commit | Signed off | Contents |
+| --- | --- | --- | --- |
+| `v1.0` | 33b6cbd | yes, both levels | the design, its bench, constraints, layout flow and checks |
+| `v1.0.1` | 8960c42 | yes, both levels | a backlog case and a turn check in the top's bench, and the proofs |
+| `v1.1` | 8f9bfc3 | no: slew at the new scan enables, one ECO goal | FRAME_CYCLES by a functional ECO, views and their check in every mode |
 
-Open items: five mutants survive at the top's bench, though the sign-off bars on mutants are met;
-three are proved on models to change nothing that the interface defines, and for two no test at the
-ports was found. They, the estimates and the checks that were not made are listed under *Not
-checked*.
+A clone of the repository may not carry the tags, so each release is named by its commit as well.
+The tag `v1.1` names the commit of its release run; the commits after it hold the release's record
+and documents.
+
+## Release 1.1
+
+The RTL of 1.0.1 is frozen, and `make` still rebuilds the released databases from it. FRAME_CYCLES
+counts the core clock cycles in which STATUS.BUSY is 1 in a frame (*Alioth-PA interface*, section
+Frame cycles). The change is a patch of a copy of the RTL, bench and model (`eco/`), and a scripted
+stage on the released top's routed database (`make functional-eco`): it brings in the 37 new
+registers and the cones of the 32 changed ones from the patched netlist, places them with every
+released cell locked, joins them to two leaves of the core clock tree and to chain 0 on phase 0,
+repairs and reroutes the touched nets alone, and fills the gaps again. No port, slice, memory or
+clock changes. The run record is *Functional ECO, FRAME_CYCLES*; it added 409 cells and removed
+181, moved none, and left the flow's timing where it was.
+
+Other changes since 1.0.1: the view check compares the top's Liberty views with flat timing in
+shift and capture as well as func, and the hand-off holds a view of each test mode; the top's shift
+workload takes each slice's shift power from the slice's own run (`flow/shift_power.py`); CI runs its
+groups in three makes side by side.
+
+The figures of this note come from the release run, *Release 1.1* among the run records, on commit
+8f9bfc3: a fresh clone with an empty `build/`, where `make signoff THREADS=8 SIGNOFF_OPTIONS=--release
+ECO_SIGNOFF_OPTIONS=--record` rebuilt both levels from the RTL to GDS, signed off the slice with the
+release bars, applied the ECO, signed off the ECO's configuration and its shift workload, and ran the
+project's own checks on the slice's and the ECO's final layouts; `make handoff` and `make check-views`
+followed in the same clone. The ECO's configuration had no recorded figures, and a release run
+compares with the record, so its full run there was its first, recording run (`--record`); the
+record it wrote is `runs/signoff.csv`. The run did not repeat the sign-off of the unchanged released
+top, which stays as `make signoff-full-alioth_pa signoff-shift-alioth_pa` and the `alioth_pa-CHECK`
+targets, last run in *Release, third run*. `make signoff` took 2 hours 37 minutes on 8 threads, 98 minutes of it the ECO's sign-off, and `make handoff` and `make check-views` took 5 minutes together. The commits after 8f9bfc3 change documents,
+run records, `tools/README.rst` and the packages that CI installs, and c5889a0 the ECO stage (above).
 
 ## Targets and results
 
-Figures come from the release run on commit 442d6a4 unless another run is named; the commits after
-it that carry this table change only documents, run records and the proofs. Run records are in `runs/`, `runs/runs.rst` is the run table, and `runs/signoff.csv` holds the recorded sign-off
-figures.
+Figures come from the release run of 1.1 on commit 8f9bfc3 unless another run is named. The top's
+figures are those of the ECO database, which the run built from the released top; the slice's are
+unchanged from 1.0.1. Run records are in `runs/`, `runs/runs.rst` is the run table, and
+`runs/signoff.csv` holds the recorded sign-off figures.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed | release run |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed | release run |
+| sign-off, top after the ECO | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, electrical failed (slew at the new registers' scan enables, below), the goal on rerouted nets open | release run (`--record`) |
+| ECO frozen table: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | passes: 409 cells added, 181 removed, none moved or resized | sign-off frozen and goals |
+| ECO goals: cells added, moved, resized; nets rerouted | 600, 0, 0; 1,200 | 409, 0, 0; 1,386 (open) | sign-off goals |
 | primitives per 1,000 cycles, workload | at least 1000 | 1002 | top bench `+test=workload` under sign-off |
 | index to primitive latency | at most 10 cycles | 9 | slice bench under sign-off |
 | slice setup at SS; hold at SS, TT, FF, every mode | at least 0 | +31.9 ps; +27.6, +17.7, +7.5 ps | sign-off slack |
-| top setup in func at SS; hold at SS, TT, FF | at least 0 | +18.2 ps; +28.0, +18.0, +7.2 ps | sign-off slack |
-| top setup in shift and capture at SS; hold | at least 0 | +1,340 ps; +28.0, +18.0, +7.2 ps | sign-off slack |
-| flat timing of the top with the slices' netlists, every mode and corner | at least 0 | setup +6.2 ps in func at SS, +1,344 ps in shift and capture; hold +24.6, +17.5, +6.5 ps at SS, TT, FF in func, +28.3, +17.5, +6.0 ps in shift and capture | `make alioth_pa-flat` |
+| top setup in func at SS; hold at SS, TT, FF | at least 0 | +18.2 ps; +21.6, +14.7, +7.0 ps | sign-off slack |
+| top setup in shift and capture at SS; hold | at least 0 | +1,340 ps; +21.6, +14.7, +7.0 ps | sign-off slack |
+| slew, capacitance and fanout | within the limits | slice passes; top: 25 pins over 0.32 ns at SS in every mode, the worst 0.368 ns at the new registers' scan enables | sign-off electrical |
+| flat timing of the top with the slices' netlists, every mode and corner | at least 0 | setup +6.2 ps in func at SS, +1,344 ps in shift and capture; hold +22.9, +15.7, +6.5 ps at SS, TT, FF in func, +22.9, +15.7, +4.6 ps in shift and capture | `make eco-flat` |
 | routing markers, DRC, LVS | 0, 0, passes | 0, 0 and passes at both levels | sign-off routing, drc, lvs |
-| ports with a buffer | every switching port | all, at both levels | sign-off electrical |
-| core clock insertion from the block pin | at most 600 ps | 507 ps at SS, 311 ps at FF | `make alioth_pa-clocks` |
+| equivalence with the synthesized patched RTL | passes | passes | sign-off equiv |
+| core clock insertion from the block pin | at most 600 ps | 507 ps at SS, 311 ps at FF | `make eco-clocks` |
 | core clock insertion inside a slice | at most 350 ps | 166 to 230 ps at SS, 85 to 127 ps at FF | `make pa_slice-clocks` |
-| clock skew within a level, at SS and FF | at most 80 ps | top 75 and 55 ps (58 and 52 over flops and latches alone); slice 64 and 42 ps | `make LEVEL-clocks` |
-| clock skew across the block, at SS and FF | at most 100 ps | 84 and 71 ps | `make alioth_pa-clocks` |
+| clock skew within a level, at SS and FF | at most 80 ps | top 75 and 55 ps (58 and 52 over flops and latches alone); slice 64 and 42 ps | `make eco-clocks`, `make pa_slice-clocks` |
+| clock skew across the block, at SS and FF | at most 100 ps | 84 and 71 ps | `make eco-clocks` |
 | shift clock insertion from `test_clk`, at SS and FF | at most 710 ps | 643 and 380 ps | the same |
 | separation of shift phases, at SS and FF | at least 2 ns | 2.394 and 2.425 ns | the same |
-| SLVT share | at most 28% | slice 9.5%, top 6.9% | `make LEVEL-vt` on the final DEFs |
-| scan chain balance | within 10% of the mean | slice 668 to 669 flops, 0.1%; top 2,799 to 2,803 flops, 0.1% | `make LEVEL-chains` |
-| scan shift simulation of the final netlists | every chain flushed | passes: slice chains 668 to 669 flops, block chains 5,473 to 5,479 flops through the top, the slices and 20 lockup latches | `make LEVEL-scan SCAN_STAGE=final` |
-| four-state reset, no unknown control output | passes | passes at both levels, RTL and synthesized netlist | `make LEVEL-reset` |
-| scan enable tree | at most 24 loads a net | 24 at most at both levels, on the final DEFs | `make LEVEL-targets` |
+| SLVT share | at most 28% | slice 9.5%, top 6.8% | `make pa_slice-vt`, `make eco-vt` |
+| scan chain balance | within 10% of the mean | slice 668 to 669 flops, 0.1%; top 2,799 to 2,838 flops, 1.0% | `make pa_slice-chains`, `make eco-chains` |
+| scan shift simulation of the final netlists | every chain flushed | passes: slice chains 668 to 669 flops, block chains 5,475 to 5,510 flops through the top, the slices and 20 lockup latches | `make pa_slice-scan`, `make eco-scan` |
+| four-state reset, no unknown control output | passes | passes at both levels, RTL and synthesized netlist, the top's patched | `make pa_slice-reset`, `make eco-reset` |
+| scan enable tree | at most 24 loads a net | 24 at most at both levels, on the final DEFs | `make pa_slice-targets`, `make eco-targets` |
 | slice utilization at the floorplan | 52% (the project's check allows 2 points either way) | 51.6% (the gaps between macro rows counted as free area; 52.4% without them) | `make pa_slice-targets`; *Slice floorplan, third run* |
-| channels between slices | at most 12 um | 10.37 um | `make alioth_pa-targets` |
+| channels between slices | at most 12 um | 10.37 um | `make eco-targets` |
 | die area (outline goals) | slice at most 12,300 um2, top at most 93,000 um2 | 12,002 um2 (84.672 x 141.75 um) and 91,558 um2 (380.16 x 240.84 um) | sign-off goals |
 | static IR drop, functional workload | slice 0.3%, top 2.1% | slice 0.23% VDD, 0.19% VSS; top 1.28% VDD, 1.40% VSS | sign-off ir |
-| static IR drop, shift workload | slice 0.3%, top 2.1% | slice 0.10% VDD, 0.10% VSS; top 0.73% VDD, 0.80% VSS | `signoff/LEVEL_shift.toml`, power and ir |
-| power, functional and shift workload | | slice 37.56 and 21.66 mW; top 190.1 and 105.2 mW, each slice counted at its own figure of the workload | sign-off power |
-| line and branch coverage | at least 90% | slice 100 and 100%, top 99.9 and 99.5% | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 93.3 and 85.0% | sign-off mutants |
-| placed cells | about 110,000 | 51,472 at the top and 10,824 in each slice, 94,768 in all | sign-off placement |
+| static IR drop, shift workload | slice 0.3%, top 2.1% | slice 0.10% VDD, 0.10% VSS; top 0.73% VDD, 0.80% VSS | `signoff/pa_slice_shift.toml`, `signoff/alioth_pa_eco_shift.toml`, power and ir |
+| power, functional and shift workload | | slice 37.56 and 21.66 mW; top 190.1 and 105.2 mW, each slice counted at its own figure of the workload (the shift figure written from the slice's run) | sign-off power |
+| line and branch coverage | at least 90% | slice 100 and 100%, top 99.9 and 99.5% (patched RTL) | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 93.3 and 85.0% (patched RTL) | sign-off mutants |
+| FRAME_CYCLES never wraps | proved | proved by induction, its control refuted | `make proofs` |
+| placed cells | about 110,000 | 51,700 at the top and 10,824 in each slice, 94,996 in all | sign-off placement |
+| CI time | about 20 minutes | 906 s on 8f9bfc3 and 1,005 s on a46b7dd, both beside the release run | `.ci/run` in a fresh clone with an empty HOME |
 
-Other throughput figures of the top bench: strips 815, a mesh on about two tiles a primitive 951, a
-mesh with a quarter culled 799, and fresh tiles 419 primitives per 1,000 cycles. The strip is bounded
+Other throughput figures of the top bench on the patched RTL: strips 814, a mesh on about two tiles a
+primitive 953, a mesh with a quarter culled 800, and fresh tiles 421 primitives per 1,000 cycles. The strip is bounded
 by its one index word per vertex, and the fresh-tile frames by the output bandwidth of primitives that
 share no vertex.
 
@@ -112,8 +145,22 @@ width that tapped rows and the macros' pin access need.
   every power and drop figure is an estimate. The GDS holds them as black boxes, so DRC and LVS do not
   see inside them.
 - Dynamic IR drop and electromigration were not analysed; the kit gives no current limits.
-- The hand-off check compares the top's Liberty view with flat timing in the functional mode alone.
-- Five mutants survive at the top's bench in the release run (two of 30 drawn over all the logic and
+- The head's ECO database, built by c5889a0 after the release run, has had sign-off's parasitics,
+  electrical, slack, corners, frozen and placement groups and the project's checks, not a full
+  sign-off run.
+- The ECO's goal on rerouted nets is missed (1,386 against 1,200, `signoff/pending`): the goal was
+  set from the patched netlist before the first ECO run, and sign-off counts the removed cones' nets,
+  the new ones, the reconnected ones and the released wires that give way over the new cells. Three
+  changes of the stage brought it down from 1,679 (*Functional ECO, FRAME_CYCLES*).
+- FRAME_CYCLES saturates only after 2^32 busy cycles, which no simulation reaches: saturation and the
+  carry into the count's top byte rest on the proof of `make proofs`. The mutant draw of the patched
+  RTL did not fall in the new logic, so four faults of the count, each seen to fail the bench, stand
+  in for it. A read in the first access after `reg_rst_n` ends is checked within a window, not
+  exactly.
+- The shift and capture views relate every arc to `test_clk`, since a Liberty view cannot hold the
+  shift-clock divider; the view check compares their arcs with flat timing, not each phase's budget
+  (*Alioth-PA integration notes*, section Views).
+- Five mutants survive at the top's bench, as in 1.0.1 (two of 30 drawn over all the logic and
   three of 20 drawn over the control logic; the bars are 85% and 70%). *Top bench mutants, the seven
   survivors of the release run* reads each of them. Three are proved on small models by `make
   proofs` (the stream's model takes two guarantees of the rest of the block as read from the RTL),
@@ -130,14 +177,20 @@ width that tapped rows and the macros' pin access need.
     clears by the second cycle of any reset, and every reset lasts at least four;
   - `rtl/top/pa_tile_write_buffer.sv:181`, the port pick's condition stuck at 0 (entry 9 written back
     by port 0 only in the second pass): the order of write-backs is not visible at the ports.
+- CI was timed on this machine at 1,005 s on a46b7dd, its last minutes beside the start of the
+  release run, and at 906 s on 8f9bfc3, all of it beside the release run. The released top's source
+  groups stay in CI; the ECO's coverage and mutants run in its full sign-off (`make signoff`).
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` (what `bash .ci/run` calls) | the test command: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), synthesis, the slice's layout through detailed placement, its equivalence with the RTL, early sign-off of both levels, the floorplan and scan target check and the proofs |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command in full on each level and on the shift workload for power and drop, then the project's own checks on the final layouts and the flat timing; every step runs and a line each reports it. `SIGNOFF_OPTIONS=--release` applies the release bars, `--record` renews `runs/signoff.csv` |
-| `make handoff`, `make check-views` | the hand-off views of both levels, and their read-back in fresh timing sessions |
+| `make ci` (what `bash .ci/run` calls) | the test command, in three makes side by side: sign-off of the sources at both levels (lock, design, bench, coverage, mutants) and of the top's patched copy (lock, design, bench), synthesis, the slice's layout through detailed placement, its equivalence with the RTL, early sign-off of both levels, the floorplan and scan target check and the proofs |
+| `make signoff` | both levels rebuilt to GDS and the top's ECO applied, the sign-off command in full on the slice and on the ECO and on their shift workloads for power and drop, then the project's own checks on the slice's and the ECO's final layouts; every step runs and a line each reports it. `SIGNOFF_OPTIONS=--release` applies the release bars, `--record` renews `runs/signoff.csv`, and `ECO_SIGNOFF_OPTIONS` sets the ECO's apart |
+| `make functional-eco`, `eco-gds`, `eco-views` | the top's ECO on its released routed database (`eco/`, `flow/eco_cones.py`, `flow/functional_eco.tcl`), its GDS and views |
+| `make eco-scan`, `eco-reset`, `eco-clocks`, `eco-chains`, `eco-vt`, `eco-targets`, `eco-flat` | the project's own checks on the ECO database |
+| `make signoff-full-alioth_pa`, `signoff-shift-alioth_pa` | the released top's sign-off, which `make signoff` leaves out |
+| `make handoff`, `make check-views` | the hand-off views of the slice and of the ECO's top, and their read-back in fresh timing sessions, the top's views held against flat timing in every mode |
 | `make synth` | synthesis of both levels |
 | `make pa_slice-final pa_slice-gds pa_slice-views` | the slice's routed database, GDS and views |
 | `make alioth_pa-final alioth_pa-gds` | the top's routed database and GDS, on the slice's views |
@@ -160,5 +213,6 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, repair, hand-off, picture and check scripts |
 | `tools/` | make include, synthesis script, equivalence job, the tool versions and steps |
+| `eco/` | the patches of the RTL, bench and model that the top's ECO applies to a copy |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending items, design descriptions |
 | `runs/` | run table, run records and recorded sign-off figures |
