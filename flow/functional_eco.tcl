@@ -548,16 +548,19 @@ proc repair_change {stage pins_before} {
   check_placement -verbose
 }
 
-# wires held as special wiring, and given back
+# wires held as special wiring, and given back; a wire gives way where a shape of it on the lowest layers
+# overlaps a new cell, widened by the margin, since there it may stand on the cell's pins or their access
 proc hold_wires {margin} {
   set tile 1000
   set near {}
   foreach inst [$::block getInsts] {
     if {[dict exists $::placed_before [$inst getName]] || [[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set box [$inst getBBox]
-    for {set x [expr {([$box xMin] - $margin) / $tile}]} {$x <= ([$box xMax] + $margin) / $tile} {incr x} {
-      for {set y [expr {([$box yMin] - $margin) / $tile}]} {$y <= ([$box yMax] + $margin) / $tile} {incr y} {
-        dict set near "$x $y" 1
+    set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    for {set x [expr {[lindex $area 0] / $tile}]} {$x <= [lindex $area 2] / $tile} {incr x} {
+      for {set y [expr {[lindex $area 1] / $tile}]} {$y <= [lindex $area 3] / $tile} {incr y} {
+        dict lappend near "$x $y" $area
       }
     }
   }
@@ -575,11 +578,23 @@ proc hold_wires {margin} {
     while {[$shapes next $shape]} {
       set layer [expr {[$shape isVia] ? [[[$shape getTechVia] getBottomLayer] getName] : [[$shape getTechLayer] getName]}]
       if {$layer ni $low_layers} continue
-      if {[dict exists $near "[expr {[$shape xMin] / $tile}] [expr {[$shape yMin] / $tile}]"] ||
-          [dict exists $near "[expr {[$shape xMax] / $tile}] [expr {[$shape yMax] / $tile}]"]} {
-        set close 1
-        break
+      set x_min [$shape xMin]
+      set y_min [$shape yMin]
+      set x_max [$shape xMax]
+      set y_max [$shape yMax]
+      for {set x [expr {$x_min / $tile}]} {$x <= $x_max / $tile && !$close} {incr x} {
+        for {set y [expr {$y_min / $tile}]} {$y <= $y_max / $tile && !$close} {incr y} {
+          if {![dict exists $near "$x $y"]} continue
+          foreach area [dict get $near "$x $y"] {
+            lassign $area area_x_min area_y_min area_x_max area_y_max
+            if {$x_min < $area_x_max && $x_max > $area_x_min && $y_min < $area_y_max && $y_max > $area_y_min} {
+              set close 1
+              break
+            }
+          }
+        }
       }
+      if {$close} break
     }
     if {$close} {
       incr released

@@ -38,8 +38,13 @@ After the release, commit c5889a0 gives the new registers scan-enable buffers of
 repairs slew and load after the route. On the ECO database that it builds, sign-off's parasitics,
 electrical, slack, corners, frozen and placement groups pass (setup +18.2 ps in func at SS, hold
 +21.1, +14.6 and +7.2 ps at SS, TT and FF), and so do the project's clock, flat timing, shift
-simulation, target, chain and SLVT checks. It has had no full sign-off run, and its rerouted nets
-(1,347) still miss the goal, so the head of the repository is not signed off either.
+simulation, target, chain and SLVT checks; its rerouted nets (1,347) still missed the goal. The next
+commit frees, while the touched nets are routed, only the released wires that overlap a new cell on
+M1 and M2, rather than every wire that ends near one: on its database sign-off's frozen, placement,
+electrical, parasitics, slack and corners groups pass, its goals check counts 1,182 rerouted nets
+against at most 1,200, the project's own checks on the ECO database pass, and the pending list is
+empty. That commit has had no full sign-off run yet; until one passes, the head of the repository is
+not signed off.
 
 What was not checked, and the figures that are estimates, are listed under *Not checked* below.
 
