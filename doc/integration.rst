@@ -10,15 +10,15 @@ the slow corner. Its ports and behaviour are specified in *Alioth-PA
 interface*, and its floorplan and clocking in *Alioth-PA plan*.
 
 Release 1.1 adds the FRAME_CYCLES register by a functional ECO on the routed
-top of release 1.0.1. Its pins, clocks, modes, supplies and views are those of
-1.0.1, and the top's views are built from the ECO's database.
+top of release 1.0.1, and release 1.1.1 changes that ECO stage alone. Their
+pins, clocks, modes, supplies and views are those of 1.0.1, and the top's
+views are built from the ECO's database.
 
-The figures below come from the release run of 1.1 (*Release 1.1*) on commit
-8f9bfc3, unless another run is named. In that run the sign-off command with
-the release bars gave SIGNOFF PASS on the slice and SIGNOFF OPEN on the
-ECO's top, whose one failed item is the ECO's own goal on rerouted nets, and
-the project's own checks passed on the final layouts.
-
+The figures below come from the release run of 1.1.1 (*Release 1.1.1*) on
+commit 1b2a32a, unless another run is named. In that run the sign-off command
+with the release bars gave SIGNOFF PASS on the slice and on the ECO's top,
+both shift workloads passed power and static drop, and the project's own
+checks passed on the final layouts.
 
 Views
 =====
@@ -99,7 +99,10 @@ the edge that raises that phase. The check times both sides against
 so it compares the arcs but not the phase budgets, and its 5% is 125 ps.
 
 ``make check-views`` gave these figures in the release run of 1.1, on the
-views of the slice and of the ECO's top. A difference is the view's slack less flat timing's, and the
+views of the slice and of the ECO's top. In the release run of 1.1.1 it
+passed with no port check over 5% in any mode or corner, the largest
+difference -5.0 ps in func and -29.1 ps in the test modes; the other columns
+were not kept from that run. A difference is the view's slack less flat timing's, and the
 last column is the view timed without the derate.
 
 .. list-table::

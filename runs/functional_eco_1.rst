@@ -99,7 +99,38 @@ the route, and repairs them in a further round when there are any. On the databa
 * the project's clock, flat timing, shift simulation, floorplan and scan target, chain and SLVT
   checks pass, the scan enable tree at 24 loads a net at most.
 
-It has had no full sign-off run.
+It had no full sign-off run.
+
+Wires that give way
+-------------------
+
+The held route of commit c5889a0 freed every released wire with a shape on M1, V1 or M2 whose first
+or last corner fell in a 1 um tile that a new cell touched: 1,075 wires, of which the router moved
+365. A count on the routed DEFs (the released top against the ECO database) found that only 168 of
+those 365 had a shape on M1 or M2 over a new cell; the rest had been freed for standing near one and
+were moved as the router searched. Commit 1b2a32a frees a wire only where one of its shapes on those
+layers overlaps a new cell's outline (``ECO_HOLD_MARGIN_NM`` is 0). On the database that it builds
+with ``make functional-eco`` (THREADS=8):
+
+==========================================  ==============  ==============
+Figure                                      c5889a0         1b2a32a
+==========================================  ==============  ==============
+wires held, freed over the new cells        53,552, 1,075   54,316, 311
+released wires moved by the router          365             200
+nets removed, added, with new pins          181, 411, 390   181, 411, 390
+nets rerouted (sign-off's count)            1,347           1,182
+routing markers after the route             0               0
+setup, hold at SS (flow)                    +6.2, +21.9 ps  +6.2, +22.6 ps
+==========================================  ==============  ==============
+
+On that database ``signoff run signoff/alioth_pa_eco.toml --only
+parasitics,electrical,slack,corners,frozen,placement,goals`` passed its frozen, placement,
+electrical (19 of 19), parasitics, slack and corners groups (setup +18.2 ps in func at SS; hold
++21.9, +15.4 and +7.2 ps at SS, TT and FF), and its goals check passed five of six items with
+nets_rerouted at 1,182; the sixth, the workload's primitives per 1,000 cycles, needs the bench,
+which that partial run left out, and errs there. The project's checks eco-scan, eco-reset,
+eco-clocks, eco-chains, eco-vt, eco-targets and eco-flat passed. The goal is met with 18 nets to
+spare, so a change to the cones or the placement can bring it back over.
 
 Not checked here
 ----------------

@@ -37,4 +37,5 @@ top_mutants_1           alioth_pa  sign-off of the sources   n/a     n/a      n/
 release_3               both       release sign-off (PASS)   +18.2   0        +7.2      1         0    8,318 um2   2026-12-21
 functional_eco_1        alioth_pa  final database (ECO)      +6.2    0        +6.5      n/a       0    8,350 um2   2026-12-22
 release_1_1             both       sign-off (ECO FAIL)       +18.2   0        +7.0      n/a       0    8,350 um2   2026-12-22
+release_1_1_1           both       release sign-off (PASS)   +18.2   0        +7.2      n/a       0    8,350 um2   2026-12-22
 ======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========

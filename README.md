@@ -11,7 +11,7 @@ corner (SS, 0.63 V, 100 C), as four copies of one hardened slice (`pa_slice`) un
 
 ![The routed top: four slices in a row along the north, the band of port buffers above them, and the strip below them with a staging SRAM and a column of two tile-state banks at each end](doc/images/alioth_pa_routed.png)
 
-The picture is the ECO's routed top of the release run of 1.1, cells and macros without wires, drawn by
+The picture is the ECO's routed top of the release run of 1.1.1, cells and macros without wires, drawn by
 `flow/picture.py`, and the drop maps are drawn by `flow/ir_picture.py` from that run's IR checks; the slice's is
 `doc/images/pa_slice_routed.png`. The static drop maps of the top in the functional and shift
 workloads, each rail at the scale of the top's 2.1% share, are `doc/images/alioth_pa_ir_func.png`
@@ -20,31 +20,24 @@ shows one figure.
 
 ## Status
 
-**Release 1.1 is not signed off.** Its top is the released top of 1.0.1 with the FRAME_CYCLES
-register (0x40) brought in by a functional ECO on the routed database. In the release run the
-sign-off command gives SIGNOFF PASS on `pa_slice` with the release bars, and SIGNOFF FAIL on the ECO's
-configuration (`signoff/alioth_pa_eco.toml`): 28 checks pass, its frozen table, equivalence with the
-patched RTL, timing in every mode and corner, DRC and LVS among them, and two items fail. The ECO
-joined its 37 new registers to released scan-enable nets that had room for them but lay far away,
-so 25 pins of that branch, the new registers' SE pins the worst at 0.368 ns, exceed the slew limit of
-0.32 ns at SS (electrical). The ECO's own goal on rerouted nets is missed, 1,386 against at most
-1,200, and stands open in `signoff/pending`. Both shift workloads pass power and static drop, and
-the project's own checks pass on the ECO database: the shift simulation of the routed netlists
-through every chain with the staggered phases, the four-state reset of the RTL and netlist, flat
-timing with the slices in every mode and corner, clock insertion, skew and phase separation, chain
-balance, SLVT share, and the floorplan and scan target checks. The views build and read back.
+**Release 1.1.1 (commit 1b2a32a) is signed off at both levels.** Its top is the released top of
+1.0.1 with the FRAME_CYCLES register (0x40) brought in by a functional ECO on the routed database.
+In its release run, from a fresh clone with an empty `build/`, the sign-off command gives SIGNOFF PASS
+with the release bars on `pa_slice` (29 checks passed) and on the ECO's configuration
+(`signoff/alioth_pa_eco.toml`: 31 checks passed, its frozen table, its six goals and its 32 recorded
+figures among them, with equivalence against the patched RTL, timing in every mode and corner,
+electrical, DRC and LVS). Both shift workloads pass power and static drop, and the project's own
+checks pass on the ECO database: the shift simulation of the routed netlists through every chain with
+the staggered phases, the four-state reset of the RTL and netlist, flat timing with the slices in
+every mode and corner, clock insertion, skew and phase separation, chain balance, SLVT share, and the
+floorplan and scan target checks. The views build and read back. `signoff/pending` is empty.
 
-After the release, commit c5889a0 gives the new registers scan-enable buffers of their own and
-repairs slew and load after the route. On the ECO database that it builds, sign-off's parasitics,
-electrical, slack, corners, frozen and placement groups pass (setup +18.2 ps in func at SS, hold
-+21.1, +14.6 and +7.2 ps at SS, TT and FF), and so do the project's clock, flat timing, shift
-simulation, target, chain and SLVT checks; its rerouted nets (1,347) still missed the goal. The next
-commit frees, while the touched nets are routed, only the released wires that overlap a new cell on
-M1 and M2, rather than every wire that ends near one: on its database sign-off's frozen, placement,
-electrical, parasitics, slack and corners groups pass, its goals check counts 1,182 rerouted nets
-against at most 1,200, the project's own checks on the ECO database pass, and the pending list is
-empty. That commit has had no full sign-off run yet; until one passes, the head of the repository is
-not signed off.
+Release 1.1 (8f9bfc3) stays not signed off: there the new registers' scan-enable pins exceeded the
+slew limit and the ECO rerouted 1,386 nets against its goal of at most 1,200. Release 1.1.1 gives
+the new registers scan-enable buffers of their own, repairs slew and load after the route (c5889a0),
+and, while the touched nets are routed, frees only the released wires whose M1, V1 or M2 shapes
+overlap a new cell (1b2a32a), which brings the rerouted nets to 1,182. The commits after 1b2a32a
+change documents and run records alone.
 
 What was not checked, and the figures that are estimates, are listed under *Not checked* below.
 
@@ -55,10 +48,34 @@ What was not checked, and the figures that are estimates, are listed under *Not 
 | `v1.0` | 33b6cbd | yes, both levels | the design, its bench, constraints, layout flow and checks |
 | `v1.0.1` | 8960c42 | yes, both levels | a backlog case and a turn check in the top's bench, and the proofs |
 | `v1.1` | 8f9bfc3 | no: slew at the new scan enables, one ECO goal | FRAME_CYCLES by a functional ECO, views and their check in every mode |
+| `v1.1.1` | 1b2a32a | yes, both levels (the slice and the ECO's top) | scan-enable buffers of the ECO's registers, slew repair after its route, and released wires freed only over new cells |
 
 A clone of the repository may not carry the tags, so each release is named by its commit as well.
-The tag `v1.1` names the commit of its release run; the commits after it hold the release's record
-and documents.
+Each tag names the commit of its release run; the commits after it hold the release's record and
+documents.
+
+## Release 1.1.1
+
+Release 1.1.1 changes the ECO stage of 1.1 alone (`flow/functional_eco.tcl`); the frozen RTL, the
+patch in `eco/`, the slice and the released top are as in 1.1. The new registers' scan enables are
+driven by buffers placed beside them, so the released scan-enable nets keep their loads, and slew and
+load are repaired after the route on the touched nets. While the touched nets are routed, a released
+wire gives way only where its M1, V1 or M2 shapes overlap a new cell: 311 wires are freed (1,075 at c5889a0, which freed every wire whose first or
+last corner fell in a 1 um tile that a new cell touched), the router moves 200 of them, and
+the ECO reroutes 1,182 nets against its goal of at most 1,200 (*Functional ECO, FRAME_CYCLES*,
+section Wires that give way). It adds 411 cells and removes 181, and moves or resizes none.
+
+The figures of this note come from the release run, *Release 1.1.1* among the run records, on
+commit 1b2a32a: a fresh clone with an empty `build/`, where `make signoff THREADS=8
+SIGNOFF_OPTIONS=--release` rebuilt both levels from the RTL to GDS, signed off the slice and the
+ECO's configuration, both with the release bars (the ECO's against the record that the run of 1.1
+wrote), applied the ECO, signed off both shift workloads, and ran the project's own checks on the
+slice's and the ECO's final layouts; `make handoff` and `make check-views` followed in the same
+clone. The ECO database of that run is the same, byte for byte, as the one built in the working tree
+on that commit. The run did not repeat the sign-off of the unchanged released top, which stays as
+`make signoff-full-alioth_pa signoff-shift-alioth_pa` and the `alioth_pa-CHECK` targets, last run in
+*Release, third run*. `make signoff` took 3 hours 17 minutes on 8 threads, and `make handoff` and
+`make check-views` took 8 minutes together.
 
 ## Release 1.1
 
@@ -87,11 +104,11 @@ compares with the record, so its full run there was its first, recording run (`-
 record it wrote is `runs/signoff.csv`. The run did not repeat the sign-off of the unchanged released
 top, which stays as `make signoff-full-alioth_pa signoff-shift-alioth_pa` and the `alioth_pa-CHECK`
 targets, last run in *Release, third run*. `make signoff` took 2 hours 37 minutes on 8 threads, 98 minutes of it the ECO's sign-off, and `make handoff` and `make check-views` took 5 minutes together. The commits after 8f9bfc3 change documents,
-run records, `tools/README.rst` and the packages that CI installs, and c5889a0 the ECO stage (above).
+run records, `tools/README.rst` and the packages that CI installs, and c5889a0 and 1b2a32a the ECO stage (*Release 1.1.1*).
 
 ## Targets and results
 
-Figures come from the release run of 1.1 on commit 8f9bfc3 unless another run is named. The top's
+Figures come from the release run of 1.1.1 on commit 1b2a32a unless another run is named. The top's
 figures are those of the ECO database, which the run built from the released top; the slice's are
 unchanged from 1.0.1. Run records are in `runs/`, `runs/runs.rst` is the run table, and
 `runs/signoff.csv` holds the recorded sign-off figures.
@@ -99,16 +116,16 @@ unchanged from 1.0.1. Run records are in `runs/`, `runs/runs.rst` is the run tab
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed | release run |
-| sign-off, top after the ECO | SIGNOFF PASS | SIGNOFF FAIL: 28 checks passed, electrical failed (slew at the new registers' scan enables, below), the goal on rerouted nets open | release run (`--record`) |
-| ECO frozen table: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | passes: 409 cells added, 181 removed, none moved or resized | sign-off frozen and goals |
-| ECO goals: cells added, moved, resized; nets rerouted | 600, 0, 0; 1,200 | 409, 0, 0; 1,386 (open) | sign-off goals |
+| sign-off, top after the ECO | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks passed, goals 6 of 6, record 32 of 32 | release run |
+| ECO frozen table: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | passes: 411 cells added, 181 removed, none moved or resized | sign-off frozen and goals |
+| ECO goals: cells added, moved, resized; nets rerouted | 600, 0, 0; 1,200 | 411, 0, 0; 1,182 | sign-off goals |
 | primitives per 1,000 cycles, workload | at least 1000 | 1002 | top bench `+test=workload` under sign-off |
 | index to primitive latency | at most 10 cycles | 9 | slice bench under sign-off |
 | slice setup at SS; hold at SS, TT, FF, every mode | at least 0 | +31.9 ps; +27.6, +17.7, +7.5 ps | sign-off slack |
-| top setup in func at SS; hold at SS, TT, FF | at least 0 | +18.2 ps; +21.6, +14.7, +7.0 ps | sign-off slack |
-| top setup in shift and capture at SS; hold | at least 0 | +1,340 ps; +21.6, +14.7, +7.0 ps | sign-off slack |
-| slew, capacitance and fanout | within the limits | slice passes; top: 25 pins over 0.32 ns at SS in every mode, the worst 0.368 ns at the new registers' scan enables | sign-off electrical |
-| flat timing of the top with the slices' netlists, every mode and corner | at least 0 | setup +6.2 ps in func at SS, +1,344 ps in shift and capture; hold +22.9, +15.7, +6.5 ps at SS, TT, FF in func, +22.9, +15.7, +4.6 ps in shift and capture | `make eco-flat` |
+| top setup in func at SS; hold at SS, TT, FF | at least 0 | +18.2 ps; +21.9, +15.4, +7.2 ps | sign-off slack |
+| top setup in shift and capture at SS; hold | at least 0 | +1,340 ps; +21.9, +15.4, +7.2 ps | sign-off slack |
+| slew, capacitance and fanout | within the limits | passes at both levels | sign-off electrical |
+| flat timing of the top with the slices' netlists, every mode and corner | at least 0 | setup +6.2 ps in func at SS, +1,344 ps in shift; hold +22.6, +16.1, +6.5 ps at SS, TT, FF in func, +5.5 ps at FF in shift and capture | `make eco-flat` |
 | routing markers, DRC, LVS | 0, 0, passes | 0, 0 and passes at both levels | sign-off routing, drc, lvs |
 | equivalence with the synthesized patched RTL | passes | passes | sign-off equiv |
 | core clock insertion from the block pin | at most 600 ps | 507 ps at SS, 311 ps at FF | `make eco-clocks` |
@@ -125,14 +142,14 @@ unchanged from 1.0.1. Run records are in `runs/`, `runs/runs.rst` is the run tab
 | slice utilization at the floorplan | 52% (the project's check allows 2 points either way) | 51.6% (the gaps between macro rows counted as free area; 52.4% without them) | `make pa_slice-targets`; *Slice floorplan, third run* |
 | channels between slices | at most 12 um | 10.37 um | `make eco-targets` |
 | die area (outline goals) | slice at most 12,300 um2, top at most 93,000 um2 | 12,002 um2 (84.672 x 141.75 um) and 91,558 um2 (380.16 x 240.84 um) | sign-off goals |
-| static IR drop, functional workload | slice 0.3%, top 2.1% | slice 0.23% VDD, 0.19% VSS; top 1.28% VDD, 1.40% VSS | sign-off ir |
-| static IR drop, shift workload | slice 0.3%, top 2.1% | slice 0.10% VDD, 0.10% VSS; top 0.73% VDD, 0.80% VSS | `signoff/pa_slice_shift.toml`, `signoff/alioth_pa_eco_shift.toml`, power and ir |
+| static IR drop, functional workload | slice 0.3%, top 2.1% | slice 0.23% VDD, 0.19% VSS; top 1.40% at most (VSS) | sign-off ir |
+| static IR drop, shift workload | slice 0.3%, top 2.1% | slice 0.10% VDD, 0.10% VSS; top 0.80% at most | `signoff/pa_slice_shift.toml`, `signoff/alioth_pa_eco_shift.toml`, power and ir |
 | power, functional and shift workload | | slice 37.56 and 21.66 mW; top 190.1 and 105.2 mW, each slice counted at its own figure of the workload (the shift figure written from the slice's run) | sign-off power |
 | line and branch coverage | at least 90% | slice 100 and 100%, top 99.9 and 99.5% (patched RTL) | sign-off coverage |
 | mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 93.3 and 85.0% (patched RTL) | sign-off mutants |
 | FRAME_CYCLES never wraps | proved | proved by induction, its control refuted | `make proofs` |
-| placed cells | about 110,000 | 51,700 at the top and 10,824 in each slice, 94,996 in all | sign-off placement |
-| CI time | about 20 minutes | 906 s on 8f9bfc3 and 1,005 s on a46b7dd, both beside the release run | `.ci/run` in a fresh clone with an empty HOME |
+| placed cells | about 110,000 | 51,702 at the top and 10,824 in each slice, 94,998 in all | sign-off placement |
+| CI time | about 20 minutes | 944 s on 1b2a32a alone, 999 s beside the release run | `.ci/run` in a fresh clone with an empty HOME |
 
 Other throughput figures of the top bench on the patched RTL: strips 814, a mesh on about two tiles a
 primitive 953, a mesh with a quarter culled 800, and fresh tiles 421 primitives per 1,000 cycles. The strip is bounded
@@ -150,13 +167,12 @@ width that tapped rows and the macros' pin access need.
   every power and drop figure is an estimate. The GDS holds them as black boxes, so DRC and LVS do not
   see inside them.
 - Dynamic IR drop and electromigration were not analysed; the kit gives no current limits.
-- The head's ECO database, built by c5889a0 after the release run, has had sign-off's parasitics,
-  electrical, slack, corners, frozen and placement groups and the project's checks, not a full
-  sign-off run.
-- The ECO's goal on rerouted nets is missed (1,386 against 1,200, `signoff/pending`): the goal was
-  set from the patched netlist before the first ECO run, and sign-off counts the removed cones' nets,
-  the new ones, the reconnected ones and the released wires that give way over the new cells. Three
-  changes of the stage brought it down from 1,679 (*Functional ECO, FRAME_CYCLES*).
+- The ECO's goal on rerouted nets (at most 1,200) is met with 18 nets to spare (1,182): sign-off
+  counts the removed cones' nets, the new ones, the reconnected ones and the released wires that give
+  way over the new cells, so a change to the cones or to the placement can bring it back over. The
+  stage's changes brought it from 1,679 in its first run to 1,182 (*Functional ECO, FRAME_CYCLES*).
+- The static drop of the ECO's top is given as its largest rail figure, which the record of the
+  release run of 1.1.1 kept, and not each rail's.
 - FRAME_CYCLES saturates only after 2^32 busy cycles, which no simulation reaches: saturation and the
   carry into the count's top byte rest on the proof of `make proofs`. The mutant draw of the patched
   RTL did not fall in the new logic, so four faults of the count, each seen to fail the bench, stand
@@ -182,9 +198,9 @@ width that tapped rows and the macros' pin access need.
     clears by the second cycle of any reset, and every reset lasts at least four;
   - `rtl/top/pa_tile_write_buffer.sv:181`, the port pick's condition stuck at 0 (entry 9 written back
     by port 0 only in the second pass): the order of write-backs is not visible at the ports.
-- CI was timed on this machine at 1,005 s on a46b7dd, its last minutes beside the start of the
-  release run, and at 906 s on 8f9bfc3, all of it beside the release run. The released top's source
-  groups stay in CI; the ECO's coverage and mutants run in its full sign-off (`make signoff`).
+- CI was timed at 999 s on 1b2a32a, beside the start of the release run of 1.1.1, and at 944 s on
+  the same commit alone on the machine that replaced that one. The released top's source groups stay
+  in CI; the ECO's coverage and mutants run in its full sign-off (`make signoff`).
 
 ## Using the repository
 
