@@ -2,7 +2,7 @@ import struct
 import sys
 
 from slice_model import run_slice
-from top_model import encode_entry, run_frame
+from top_model import FRAME_CYCLES_MAX, encode_entry, frame_cycles, frame_cycles_read, run_frame
 
 results = {"passed": 0, "failed": 0}
 
@@ -355,9 +355,24 @@ def check_limits():
     expect("bin limit dontcare", frame.dontcare, [(0x10400, 0x10407), (0x20006, 0x2000B), (0x40008, 0x4000B)])
 
 
+# frame cycles, vertex handshake in cycle 100 and last B handshake in cycle 5100
+
+def check_frame_cycles():
+    expect("frame cycles", frame_cycles(100, 5100), 5002)
+    expect("frame without vertices", frame_cycles(None, 5100), 0)
+    expect("frame cycles saturate", frame_cycles(0, 1 << 32), FRAME_CYCLES_MAX)
+    expect("read before the restart", frame_cycles_read(100, 100, held=7), 7)
+    expect("read in the restart cycle", frame_cycles_read(101, 100, held=7), 0)
+    expect("read in the first busy cycle", frame_cycles_read(102, 100, held=7), 1)
+    expect("read while running", frame_cycles_read(3000, 100), 2899)
+    expect("read in the last busy cycle", frame_cycles_read(5103, 100, 5100), 5002)
+    expect("read after the flush", frame_cycles_read(9000, 100, 5100), 5002)
+    expect("read while running saturates", frame_cycles_read(1 << 33, 0), FRAME_CYCLES_MAX)
+
+
 def main():
     for check in (check_facing, check_zero_area, check_outcodes, check_keys, check_clip_case, check_strips,
-                  check_batch_end, check_merge, check_long_entry, check_edges, check_limits):
+                  check_batch_end, check_merge, check_long_entry, check_edges, check_limits, check_frame_cycles):
         try:
             check()
         except Exception as error:

@@ -11,6 +11,7 @@ ADDRESS_TILE_BASE = 0x24
 ADDRESS_BATCH_LIMIT = 0x28
 ADDRESS_PRIM_LIMIT = 0x2C
 ADDRESS_BIN_LIMIT = 0x30
+ADDRESS_FRAME_CYCLES = 0x40
 
 REGISTER_MASKS = {
     ADDRESS_CULL: 0x3,
@@ -38,6 +39,12 @@ STATUS_BIN_FULL = 1 << 4
 
 TILE_COUNT = 1024
 COUNT_MAX = 65535
+FRAME_CYCLES_MAX = 0xFFFFFFFF
+
+# BUSY runs from two cycles after the frame's first vertex handshake to three cycles after its last B
+# handshake
+BUSY_FROM_VERTEX = 2
+BUSY_AFTER_RESPONSE = 3
 
 
 class Registers:
@@ -49,6 +56,26 @@ class Registers:
 
     def __getitem__(self, address):
         return self.values[address]
+
+
+# frame cycles
+
+def frame_cycles(first_vertex, last_response):
+    if first_vertex is None:
+        return 0
+    first_busy = first_vertex + BUSY_FROM_VERTEX
+    last_busy = last_response + BUSY_AFTER_RESPONSE
+    return min(last_busy - first_busy + 1, FRAME_CYCLES_MAX)
+
+
+def frame_cycles_read(access, first_vertex, last_response=None, held=0):
+    # a read returns the BUSY cycles up to the end of its access cycle; held is the count before the frame,
+    # and last_response stays None while the frame runs
+    if first_vertex is None or access < first_vertex + BUSY_FROM_VERTEX - 1:
+        return held
+    first_busy = first_vertex + BUSY_FROM_VERTEX
+    last = access if last_response is None else min(access, last_response + BUSY_AFTER_RESPONSE)
+    return min(last - first_busy + 1, FRAME_CYCLES_MAX)
 
 
 # bin entries

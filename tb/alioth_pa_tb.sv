@@ -43,6 +43,8 @@ module alioth_pa_tb;
   localparam logic [7:0] ADDRESS_PRIM_COUNT = 8'h34;
   localparam logic [7:0] ADDRESS_BATCH_COUNT = 8'h38;
   localparam logic [7:0] ADDRESS_BIN_COUNT = 8'h3C;
+  localparam logic [7:0] ADDRESS_FRAME_CYCLES = 8'h40;
+  localparam logic [7:0] ADDRESS_UNUSED = 8'h44;
 
   localparam logic [31:0] IDENTITY = 32'h4150_4101;
   localparam logic [31:0] STATUS_BUSY = 32'h01;
@@ -52,6 +54,7 @@ module alioth_pa_tb;
   localparam logic [31:0] STATUS_AXI_ERROR = 32'h20;
   localparam logic [31:0] STATUS_WRITE_IGNORED = 32'h40;
   localparam logic [31:0] STATUS_CLEAR = 32'h7E;
+  localparam longint FRAME_CYCLES_MAX = 64'hFFFF_FFFF;
 
   // clocks
   localparam real REG_PERIOD_NS = 5.0;
@@ -329,6 +332,8 @@ module alioth_pa_tb;
   int          intake_checks = 0;
   int          long_entries = 0;
   int          frames_with_full = 0;
+  int          frame_cycles_checks = 0;
+  int          frame_cycles_late = 0;
   int          error_responses = 0;
   int unsigned unnumbered_first [2] = '{0, 0};
   int unsigned unnumbered_end [2] = '{0, 0};
@@ -351,6 +356,8 @@ module alioth_pa_tb;
   endfunction
 
   task automatic finish_run();
+    $display("FRAME_CYCLES read in mid-frame %0d times, %0d of them with the later access cycle", frame_cycles_checks,
+             frame_cycles_late);
     if (total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -413,6 +420,58 @@ module alioth_pa_tb;
     ack_before <= csr_ack;
   end
 
+  // port events behind FRAME_CYCLES: the frame's first vertex handshake and its last B handshake, and
+  // the count that the register holds between frames. A vertex port may still take a word in the first
+  // cycles of a core reset, as the reset monitors allow, so handshakes up to READY_GRACE cycles after a
+  // reset input was last low start no frame.
+  longint first_vertex_cycle = -1;
+  longint last_response_cycle = -1;
+  longint frame_cycles_held = 0;
+  int     cycles_since_reset = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n || !por_n) begin
+      cycles_since_reset = 0;
+    end else if (cycles_since_reset < READY_GRACE) begin
+      cycles_since_reset++;
+    end
+    if (cycles_since_reset < READY_GRACE) begin
+      first_vertex_cycle = -1;
+      frame_cycles_held = 0;
+    end else if (first_vertex_cycle < 0) begin
+      for (int s = 0; s < 4; s++) begin
+        if (vtx_valid[s] && vtx_ready[s]) begin
+          first_vertex_cycle = cycle;
+        end
+      end
+    end
+    if (axi_bvalid && axi_bready) begin
+      last_response_cycle = cycle;
+    end
+  end
+
+  // clk cycle at the reg_clk edge that takes a request and at the edge that sees its acknowledge, and
+  // whether the port was idle for the four reg_clk cycles before the request
+  longint request_cycle = -1;
+  longint ack_cycle = -1;
+  bit     request_after_idle = 1'b0;
+  int     port_idle_edges = 0;
+  logic   request_edge_before = 1'b0;
+  logic   ack_edge_before = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (csr_req && !request_edge_before) begin
+      request_cycle = cycle;
+      request_after_idle = port_idle_edges >= 4;
+    end
+    if (csr_ack && !ack_edge_before) begin
+      ack_cycle = cycle;
+    end
+    port_idle_edges = csr_req || csr_ack || !reg_rst_n ? 0 : port_idle_edges + 1;
+    request_edge_before = csr_req;
+    ack_edge_before = csr_ack;
+  end
+
   // nothing is written between FLUSH_DONE and the next frame
   bit frame_closed = 1'b0;
 
@@ -427,6 +486,7 @@ module alioth_pa_tb;
 
   // watchdog
   bit keep_going = $test$plusargs("keep_going");
+  bit long_wait = 1'b0;
   int quiet_cycles = 0;
   longint previous_activity = 0;
 
@@ -436,7 +496,7 @@ module alioth_pa_tb;
     for (int s = 0; s < 4; s++) begin
       activity += vertices_accepted[s] + indices_accepted[s];
     end
-    if (activity != previous_activity) begin
+    if (activity != previous_activity || long_wait) begin
       quiet_cycles <= 0;
     end else begin
       quiet_cycles <= quiet_cycles + 1;
@@ -497,11 +557,13 @@ module alioth_pa_tb;
   endtask
 
   task automatic check_reset_values();
-    for (int word = 0; word < 16; word++) begin
+    for (int word = 0; word <= 16; word++) begin
       expect_register(8'(word * 4), register_reset(8'(word * 4)));
     end
-    host.write(8'h40, 32'hFFFF_FFFF);
-    expect_register(8'h40, 32'h0);
+    host.write(ADDRESS_FRAME_CYCLES, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_FRAME_CYCLES, 32'h0);
+    host.write(ADDRESS_UNUSED, 32'hFFFF_FFFF);
+    expect_register(ADDRESS_UNUSED, 32'h0);
     expect_register(8'hFC, 32'h0);
     host.write(ADDRESS_ID, 32'h0);
     expect_register(ADDRESS_ID, IDENTITY);
@@ -637,6 +699,67 @@ module alioth_pa_tb;
              frame_sizes[4] + frame_sizes[5] + frame_sizes[6] + frame_sizes[7], frame_sizes[15], frame_sizes[12]);
   endtask
 
+  // FRAME_CYCLES as the interface specification gives it: BUSY is 1 from two cycles after the first
+  // vertex handshake to three cycles after the last B handshake, and a read returns the BUSY cycles up
+  // to the end of its access cycle, all ones at most. last_response is -1 while the frame runs.
+  function automatic longint frame_cycles_at(input longint access, input longint first_vertex,
+                                             input longint last_response);
+    longint busy_end;
+    if (first_vertex < 0 || access <= first_vertex) begin
+      return frame_cycles_held;
+    end
+    busy_end = last_response < 0 || access < last_response + 3 ? access : last_response + 3;
+    return busy_end - first_vertex - 1 > FRAME_CYCLES_MAX ? FRAME_CYCLES_MAX : busy_end - first_vertex - 1;
+  endfunction
+
+  function automatic longint frame_cycles_final(input longint first_vertex, input longint last_response);
+    if (first_vertex < 0) begin
+      return 0;
+    end
+    return last_response - first_vertex + 2 > FRAME_CYCLES_MAX ? FRAME_CYCLES_MAX : last_response - first_vertex + 2;
+  endfunction
+
+  // a read in mid-frame with the register port idle for four reg_clk cycles, so that the request is
+  // taken at its first reg_clk edge and the access comes two or three clk cycles after that edge
+  // (counted from the cycle in which the edge falls)
+  task automatic expect_frame_cycles_running(input string moment);
+    logic [31:0] value;
+    longint early;
+    longint late;
+    repeat (4) @(posedge reg_clk);
+    host.read(ADDRESS_FRAME_CYCLES, value);
+    if (!request_after_idle) begin
+      fail($sformatf("FRAME_CYCLES read %s with the register port not idle before it", moment));
+      return;
+    end
+    early = frame_cycles_at(request_cycle + 2, first_vertex_cycle, -1);
+    late = frame_cycles_at(request_cycle + 3, first_vertex_cycle, -1);
+    if (longint'(value) != early && longint'(value) != late) begin
+      fail($sformatf("FRAME_CYCLES reads %0d %s, expected %0d or %0d (first vertex in cycle %0d, request taken in %0d)",
+                     value, moment, early, late, first_vertex_cycle, request_cycle));
+    end
+    if (longint'(value) != early) begin
+      frame_cycles_late++;
+    end
+    frame_cycles_checks++;
+  endtask
+
+  // a read whose request waited for the bridge, bounded by the cycles of its request and acknowledge
+  task automatic expect_frame_cycles_between(input string moment);
+    logic [31:0] value;
+    longint least;
+    longint most;
+    host.read(ADDRESS_FRAME_CYCLES, value);
+    least = frame_cycles_at(request_cycle + 2, first_vertex_cycle, -1);
+    most = frame_cycles_at(ack_cycle, first_vertex_cycle, -1);
+    if (first_vertex_cycle < 0 || least > most || longint'(value) < least || longint'(value) > most) begin
+      fail($sformatf("FRAME_CYCLES reads %0d %s, expected %0d to %0d (first vertex in cycle %0d)", value, moment,
+                     least, most, first_vertex_cycle));
+    end
+    $display("FRAME_CYCLES %s reads %0d, within %0d to %0d", moment, value, least, most);
+    frame_cycles_checks++;
+  endtask
+
   // frame steps
   task automatic prepare_frame();
     host.write(ADDRESS_STATUS, STATUS_CLEAR);
@@ -740,6 +863,16 @@ module alioth_pa_tb;
     $display("register 0x%02x reads %0d after BIN_FULL, the case allows %0d to %0d", address, value, least, most);
   endtask
 
+  task automatic close_frame_cycles();
+    longint expected;
+    expected = frame_cycles_final(first_vertex_cycle, last_response_cycle);
+    expect_register(ADDRESS_FRAME_CYCLES, 32'(expected));
+    $display("FRAME_CYCLES %0d after FLUSH_DONE, first vertex in cycle %0d, last response in cycle %0d", expected,
+             first_vertex_cycle, last_response_cycle);
+    frame_cycles_held = expected;
+    first_vertex_cycle = -1;
+  endtask
+
   task automatic flush_frame(input logic [31:0] status_extra);
     host.write(ADDRESS_CONTROL, 32'h1);
     finish_flush(status_extra);
@@ -768,6 +901,7 @@ module alioth_pa_tb;
       expect_register(ADDRESS_BATCH_COUNT, count_lines[1]);
     end
     expect_register(ADDRESS_BIN_COUNT, count_lines[2]);
+    close_frame_cycles();
     expect_register(ADDRESS_STATUS, count_lines[3] | status_extra);
     if ((count_lines[3] & STATUS_FULL) != 0) begin
       frames_with_full++;
@@ -1012,6 +1146,7 @@ module alioth_pa_tb;
         end
         previous[counter] = value;
       end
+      expect_frame_cycles_running("while the frame runs");
       started = vertices_accepted[0] + vertices_accepted[1] + vertices_accepted[2] + vertices_accepted[3];
       host.read(ADDRESS_STATUS, value);
       if (started > 0 && (value & STATUS_BUSY) == 0) begin
@@ -1155,6 +1290,48 @@ module alioth_pa_tb;
     if (backlog_frames != frames) begin
       fail($sformatf("slices 1 to 3 stood full in %0d of %0d frames", backlog_frames, frames));
     end
+  endtask
+
+  // a flush with no vertex writes a tile table of zeros. FRAME_CYCLES keeps the last frame's count until
+  // FLUSH_DONE and then reads zero, since the frame had no BUSY cycle.
+  localparam int TILE_TABLE_BYTES = 8192;
+
+  task automatic flush_empty_frame();
+    logic [31:0] value;
+    logic [31:0] status;
+    int polls;
+    host.write(ADDRESS_STATUS, STATUS_CLEAR);
+    expected_memory.delete();
+    for (int unsigned offset = 0; offset < TILE_TABLE_BYTES; offset++) begin
+      expected_memory[shadow[ADDRESS_TILE_BASE[5:2]] + offset] = 8'h00;
+    end
+    dontcare_count = 0;
+    axi_slave.begin_frame();
+    frame_closed = 1'b0;
+
+    host.write(ADDRESS_CONTROL, 32'h1);
+    host.read(ADDRESS_FRAME_CYCLES, value);
+    host.read(ADDRESS_STATUS, status);
+    if (status !== 32'h0) begin
+      fail($sformatf("STATUS 0x%02x right after the flush of a frame with no vertex, expected 0", status));
+    end
+    if (longint'(value) != frame_cycles_held) begin
+      fail($sformatf("FRAME_CYCLES reads %0d during the flush of a frame with no vertex, expected the last frame's %0d",
+                     value, frame_cycles_held));
+    end
+    polls = 0;
+    do begin
+      host.read(ADDRESS_STATUS, status);
+      polls++;
+    end while ((status & STATUS_FLUSH_DONE) == 0 && polls < 100000);
+    frame_closed = 1'b1;
+    if (first_vertex_cycle >= 0) begin
+      fail("vertex accepted during the flush of a frame with no vertex");
+    end
+    close_frame_cycles();
+    expect_register(ADDRESS_STATUS, STATUS_FLUSH_DONE);
+    check_image(1'b1);
+    $display("flush with no vertex: FRAME_CYCLES %0d before FLUSH_DONE, 0 after", value);
   endtask
 
   // one whole frame
@@ -1306,6 +1483,7 @@ module alioth_pa_tb;
     end
     expect_register(ADDRESS_STATUS, 32'h0);
     expect_register(ADDRESS_PRIM_COUNT, 32'h0);
+    expect_register(ADDRESS_FRAME_CYCLES, 32'h0);
     expect_register(ADDRESS_POS_BASE, 32'h0);
     expect_register(ADDRESS_BIN_LIMIT, register_reset(ADDRESS_BIN_LIMIT));
 
@@ -1318,18 +1496,23 @@ module alioth_pa_tb;
   endtask
 
   // power-on reset in mid-traffic, without a drain and with the memory fabric reset
-  task automatic power_on_reset_in_traffic();
+  task automatic power_on_reset_in_traffic(input bit with_core_reset);
+    string kind;
     wait_for_traffic(30, 1'b1);
-    $display("power-on reset with %0d bursts outstanding, AWVALID %0d, WVALID %0d", axi_checker.outstanding,
+    kind = with_core_reset ? "power-on reset and core reset" : "power-on reset alone";
+    $display("%s with %0d bursts outstanding, AWVALID %0d, WVALID %0d", kind, axi_checker.outstanding,
              axi_awvalid, axi_wvalid);
     @(posedge clk);
     por_n <= #(drive_delay) 1'b0;
-    rst_n <= #(drive_delay) 1'b0;
+    if (with_core_reset) begin
+      rst_n <= #(drive_delay) 1'b0;
+    end
     wait_core_cycles(READY_GRACE);
     source_enable <= #(drive_delay) 1'b0;
     wait_core_cycles(60);
     por_n <= #(drive_delay) 1'b1;
     rst_n <= #(drive_delay) 1'b1;
+    expect_register(ADDRESS_FRAME_CYCLES, 32'h0);
     expect_register(ADDRESS_STATUS, 32'h0);
     expect_register(ADDRESS_BATCH_COUNT, 32'h0);
     if (axi_awvalid || axi_wvalid) begin
@@ -1363,6 +1546,7 @@ module alioth_pa_tb;
     zero_strobe_window <= #(drive_delay) !power_on_reset;
     wait_core_cycles(30);
     axi_hold <= #(drive_delay) 1'b0;
+    expect_register(ADDRESS_FRAME_CYCLES, 32'h0);
     expect_register(ADDRESS_STATUS, 32'h0);
     expect_register(ADDRESS_BATCH_COUNT, 32'h0);
     expect_register(ADDRESS_BIN_COUNT, 32'h0);
@@ -1579,21 +1763,26 @@ module alioth_pa_tb;
     string directory;
     power_on(1'b1);
     directory = "tests/cases/workload/f0";
-    for (int attempt = 0; attempt < 6; attempt++) begin
+    for (int attempt = 0; attempt < 7; attempt++) begin
       load_frame(directory);
       restore_registers();
       prepare_frame();
       source_enable <= #(drive_delay) 1'b1;
+      wait_for_traffic(10, 1'b0);
+      expect_frame_cycles_running("before the reset");
       case (attempt)
         0, 1: core_reset_in_traffic(attempt == 0, attempt == 1);
-        2: power_on_reset_in_traffic();
-        3, 4: short_reset_in_traffic(attempt == 4);
+        2, 3: power_on_reset_in_traffic(attempt == 2);
+        4, 5: short_reset_in_traffic(attempt == 5);
         default: capture_reset_in_traffic();
       endcase
       check_image(1'b0);
     end
     restore_registers();
     run_case("workload", 1'b0, 1'b0, 1'b0);
+    if (frame_cycles_checks < 7) begin
+      fail($sformatf("%0d FRAME_CYCLES reads in mid-frame, expected 7", frame_cycles_checks));
+    end
   endtask
 
   // configuration writes around a frame's first vertex. The core performs an access in the clk cycle
@@ -1602,6 +1791,7 @@ module alioth_pa_tb;
   localparam int FIRST_VERTEX_DELAYS = 10;
   localparam int FIRST_VERTEX_LEAST = -2;
   localparam int FIRST_VERTEX_MOST = 3;
+  localparam int LONG_FRAME_CYCLES = 66000;
 
   bit     request_watch = 1'b0;
   bit     request_taken = 1'b0;
@@ -1730,6 +1920,12 @@ module alioth_pa_tb;
                  first_vertex_ignored.exists(offset) ? first_vertex_ignored[offset] : 0);
       end
     end
+
+    // the last of these frames stays busy until the count has carried into its third byte
+    long_wait = 1'b1;
+    wait_core_cycles(LONG_FRAME_CYCLES);
+    long_wait = 1'b0;
+    expect_frame_cycles_running("after a long busy frame");
     core_reset(RESET_SHORTEST);
     reset_shadow();
   endtask
@@ -1777,6 +1973,7 @@ module alioth_pa_tb;
     prepare_frame();
     source_enable <= #(drive_delay) 1'b1;
     wait_for_traffic(25, 1'b0);
+    expect_frame_cycles_running("before the register reset");
     interrupted_done = 1'b0;
     fork
       begin
@@ -1795,8 +1992,10 @@ module alioth_pa_tb;
       fail("the access cut by the register reset was acknowledged");
     end
     reg_rst_n <= #(reg_drive_delay) 1'b1;
-    expect_register(ADDRESS_ID, IDENTITY);
+    expect_frame_cycles_between("in the first register cycle after the register reset");
     $display("register read in the first register cycle after the register reset completed");
+    expect_register(ADDRESS_ID, IDENTITY);
+    expect_frame_cycles_running("after the register reset");
     expect_register(ADDRESS_TILE_BASE, shadow[ADDRESS_TILE_BASE[5:2]]);
     send_frame(stopped_full);
     flush_frame(32'h0);
@@ -1841,6 +2040,9 @@ module alioth_pa_tb;
       fail("AXI not drained after the core reset");
     end
     check_image(1'b0);
+    if (frame_cycles_checks < 4) begin
+      fail($sformatf("%0d FRAME_CYCLES reads in mid-frame, expected 4", frame_cycles_checks));
+    end
   endtask
 
   initial begin : main
@@ -1874,6 +2076,10 @@ module alioth_pa_tb;
         axi_slave.response_latency_max = 100;
         power_on(1'b0);
         run_case("mixed", 1'b0, 1'b1, 1'b0);
+        flush_empty_frame();
+        if (frame_cycles_checks == 0) begin
+          fail("no FRAME_CYCLES read while the frames ran");
+        end
       end
       "core_reset": begin
         axi_slave.response_latency_min = 20;

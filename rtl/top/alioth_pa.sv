@@ -315,6 +315,7 @@ module alioth_pa #(
   logic       flush_done;
   logic       flushing;
   logic       busy;
+  logic [31:0] frame_cycles;
 
   pa_frame_control u_frame_control (
     .clk               (core_clk),
@@ -339,7 +340,8 @@ module alioth_pa #(
     .frame_restart     (frame_restart),
     .flush_done        (flush_done),
     .flushing          (flushing),
-    .busy              (busy)
+    .busy              (busy),
+    .frame_cycles      (frame_cycles)
   );
 
   // each slice's vertex handshake is sampled on that slice's own clock, beside the slice, so that in the
@@ -439,6 +441,7 @@ module alioth_pa #(
     .prim_count        (prim_count),
     .batch_count       (batch_count),
     .bin_units         (bin_units),
+    .frame_cycles      (frame_cycles),
     .cfg_cull_back     (cfg_cull_back),
     .cfg_front_ccw     (cfg_front_ccw),
     .cfg_tile_shift    (cfg_tile_shift),

@@ -23,7 +23,8 @@ module pa_frame_control (
   output logic       frame_restart,
   output logic       flush_done,
   output logic       flushing,
-  output logic       busy
+  output logic       busy,
+  output logic [31:0] frame_cycles
 );
 
   // reset sequencing; on rst_n the core is held in reset at once, and only the
@@ -141,5 +142,59 @@ module pa_frame_control (
       busy <= 1'b0;
     end
   end
+
+  // busy cycles of the frame. The count restarts in the first busy cycle, which
+  // counts as one and reads as zero, so that it starts from busy alone and not
+  // from the slices' handshakes at the far edge. The flush of a frame without
+  // vertices clears it.
+  logic        busy_before;
+  logic        first_busy;
+  logic        counting;
+  logic [31:0] cycle_count;
+  logic [3:0]  byte_full;
+  logic [3:0]  byte_carry;
+  logic [31:0] count_next;
+  logic [3:0]  full_next;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      busy_before <= 1'b0;
+    end else begin
+      busy_before <= busy;
+    end
+  end
+
+  assign first_busy = busy && !busy_before;
+
+  // each byte's all-ones flag is kept in a register beside the count, so that
+  // the carries into the upper bytes and the saturation come from flags and
+  // not through the bytes below
+  assign counting   = busy && !first_busy && byte_full != 4'b1111;
+  assign byte_carry = {&byte_full[2:0], &byte_full[1:0], byte_full[0], 1'b1};
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      count_next[8 * index +: 8] = cycle_count[8 * index +: 8] + {7'd0, byte_carry[index]};
+      full_next[index] = byte_carry[index] ? cycle_count[8 * index +: 8] == 8'hFE : byte_full[index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      cycle_count <= 32'd0;
+      byte_full   <= 4'd0;
+    end else if (first_busy) begin
+      cycle_count <= 32'd1;
+      byte_full   <= 4'd0;
+    end else if (counting) begin
+      cycle_count <= count_next;
+      byte_full   <= full_next;
+    end else if (!busy && frame_restart) begin
+      cycle_count <= 32'd0;
+      byte_full   <= 4'd0;
+    end
+  end
+
+  assign frame_cycles = first_busy ? 32'd0 : cycle_count;
 
 endmodule

@@ -20,6 +20,7 @@ module pa_register_file (
   input  logic [20:0] prim_count,
   input  logic [12:0] batch_count,
   input  logic [26:0] bin_units,
+  input  logic [31:0] frame_cycles,
 
   output logic        cfg_cull_back,
   output logic        cfg_front_ccw,
@@ -61,6 +62,11 @@ module pa_register_file (
   logic        config_strobe;
 
   assign mapped = access_address[7:6] == 2'b00 && access_address[1:0] == 2'b00;
+
+  // the one register above the first sixteen words
+  logic frame_cycles_selected;
+
+  assign frame_cycles_selected = access_address == 8'h40;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,28 +196,33 @@ module pa_register_file (
   end
 
   // read mux
+  logic [31:0] mapped_read_data;
+
   always_comb begin
-    access_read_data = 32'd0;
+    mapped_read_data = 32'd0;
     if (mapped) begin
       case (int'(access_address[5:2]))
-        IndexId:         access_read_data = IdValue;
-        IndexStatus:     access_read_data = {25'd0, status_flags, busy};
-        IndexCull:       access_read_data = {30'd0, cfg_front_ccw, cfg_cull_back};
-        IndexTile:       access_read_data = {30'd0, cfg_tile_shift};
-        IndexPosBase:    access_read_data = pos_base;
-        IndexPrimBase:   access_read_data = prim_base;
-        IndexBinBase:    access_read_data = bin_base;
-        IndexBatchBase:  access_read_data = batch_base;
-        IndexTileBase:   access_read_data = tile_base;
-        IndexBatchLimit: access_read_data = {19'd0, batch_limit};
-        IndexPrimLimit:  access_read_data = {11'd0, prim_limit};
-        IndexBinLimit:   access_read_data = {5'd0, bin_limit};
-        IndexPrimCount:  access_read_data = {11'd0, prim_count_value};
-        IndexBatchCount: access_read_data = {19'd0, batch_count_value};
-        IndexBinCount:   access_read_data = {5'd0, bin_count_value};
-        default:         access_read_data = 32'd0;
+        IndexId:         mapped_read_data = IdValue;
+        IndexStatus:     mapped_read_data = {25'd0, status_flags, busy};
+        IndexCull:       mapped_read_data = {30'd0, cfg_front_ccw, cfg_cull_back};
+        IndexTile:       mapped_read_data = {30'd0, cfg_tile_shift};
+        IndexPosBase:    mapped_read_data = pos_base;
+        IndexPrimBase:   mapped_read_data = prim_base;
+        IndexBinBase:    mapped_read_data = bin_base;
+        IndexBatchBase:  mapped_read_data = batch_base;
+        IndexTileBase:   mapped_read_data = tile_base;
+        IndexBatchLimit: mapped_read_data = {19'd0, batch_limit};
+        IndexPrimLimit:  mapped_read_data = {11'd0, prim_limit};
+        IndexBinLimit:   mapped_read_data = {5'd0, bin_limit};
+        IndexPrimCount:  mapped_read_data = {11'd0, prim_count_value};
+        IndexBatchCount: mapped_read_data = {19'd0, batch_count_value};
+        IndexBinCount:   mapped_read_data = {5'd0, bin_count_value};
+        default:         mapped_read_data = 32'd0;
       endcase
     end
   end
+
+  // the register above the first sixteen words joins the mux at its output
+  assign access_read_data = mapped_read_data | (frame_cycles_selected ? frame_cycles : 32'd0);
 
 endmodule

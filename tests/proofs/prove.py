@@ -34,9 +34,9 @@ SLICE_MODEL = {"model": "slice_batch_end.sv", "top": "slice_batch_end",
                "rtl": ["rtl/slice/pa_slot_allocator.sv", "rtl/slice/pa_index_front_end.sv"]}
 STREAM_MODEL = {"model": "prim_stream_pair.sv", "top": "prim_stream_pair", "rtl": ["rtl/top/pa_stream_primitive.sv"]}
 
-# the functional ECO's frame control, from the patched copy that make eco-source writes. The base case starts
-# three cycles before the count saturates, in a frame that is running, which is a reachable state.
-FRAME_CONTROL = "build/eco/source/rtl/top/pa_frame_control.sv"
+# frame control with its FRAME_CYCLES count. The base case starts three cycles before the count saturates,
+# in a frame that is running, which is a reachable state.
+FRAME_CONTROL = "rtl/top/pa_frame_control.sv"
 FRAME_MODEL = {"model": "frame_cycles_bound.sv", "top": "frame_cycles_bound", "rtl": [FRAME_CONTROL],
                "init": {"control.u_frame_control.cycle_count": "32'hFFFFFFFD",
                         "control.u_frame_control.byte_full": "4'b1110",
