@@ -38,6 +38,10 @@ link_design
 # clock gates and clock multiplexers stay as instantiated, also where an enable is constant
 set_dont_touch [get_cells {*u_icg *u_mux}]
 
+# each revision bit keeps its own tie cell and net up to the read mux, so that a metal change can move the net
+set_dont_touch [get_cells {*u_revision_bit_*.u_tie}]
+set_dont_touch [get_nets {*u_revision_bit_*.value}]
+
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 synthesize -stages $reports/stages
