@@ -1,0 +1,4 @@
+# spares
+export SPARE_MIX = SDFHx1_ASAP7_75t_R:1 NAND2x1_ASAP7_75t_R:2 \
+  INVx1_ASAP7_75t_R:1
+export SPARE_REACH = 8
