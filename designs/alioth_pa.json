@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/pa_clock_gate.sv",
     "rtl/common/pa_clock_mux.sv",
+    "rtl/common/pa_revision_bit.sv",
     "rtl/common/pa_sync.sv",
     "rtl/common/pa_reset_sync.sv",
     "rtl/common/pa_sram_64x256.sv",

@@ -721,7 +721,7 @@ returns every register to its reset value.
      - ID
      - RO
      - 0x41504101
-     - block identifier
+     - 31:8 block code 0x415041, 7:0 revision
    * - 0x04
      - CONTROL
      - WO, reads 0
@@ -803,6 +803,10 @@ returns every register to its reset value.
      - RO
      - 0
      - ``clk`` cycles of the frame with BUSY at 1 (from release 1.1)
+
+The revision field of ID is 0x01 in release 2.0. Each revision bit is set by
+a tie cell of its own, so a later revision can change the field by a change of
+metal layers alone.
 
 The low bits of a base register below its field read 0 and are ignored, so a
 base is always aligned. A limit value above its stated maximum is reserved.

@@ -46,8 +46,8 @@ M8 and M9 carry power only. Both levels are signed off in three modes, named
 ``func``, ``shift`` and ``capture``. The limits of each level are locked in
 ``signoff/pa_slice.limits.toml`` and ``signoff/alioth_pa.limits.toml``.
 
-The SRAMs, clock gates, clock multiplexers and synchronizers are instantiated
-only through the wrappers in ``rtl/common/``.
+The SRAMs, clock gates, clock multiplexers, synchronizers and revision tie
+cells are instantiated only through the wrappers in ``rtl/common/``.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,9 @@ only through the wrappers in ``rtl/common/``.
    * - ``pa_clock_mux``
      - static clock multiplexer, select high picks the second clock
      - mode selection of every clock
+   * - ``pa_revision_bit``
+     - tie cell, high or low by parameter
+     - revision bits of the ID register
    * - ``pa_sync``
      - two flops, no reset
      - register-port handshake
@@ -482,6 +485,10 @@ register file holds the stream bases and limits, the tile size, the cull
 controls, the flush control, status and counters, and drives the slices'
 configuration inputs. Writes to those registers are ignored while the block is
 busy, so the slices' configuration changes only while they are idle.
+The ID register holds the block code 0x415041 in bits 31:8 and the revision,
+0x01 in release 2.0, in bits 7:0. Each revision bit is driven by a tie cell of
+its own (``pa_revision_bit``), which lets a metal-only change alter the
+revision.
 
 
 Test

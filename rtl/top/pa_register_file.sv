@@ -35,7 +35,8 @@ module pa_register_file (
   output logic [26:0] bin_limit
 );
 
-  localparam logic [31:0] IdValue = 32'h4150_4101;
+  localparam logic [23:0] BlockCode = 24'h41_5041;
+  localparam logic [7:0]  Revision  = 8'h01;
 
   // word indexes of the map
   localparam int IndexId         = 0;
@@ -195,6 +196,58 @@ module pa_register_file (
     end
   end
 
+  // each revision bit comes from a tie cell of its own, so that a change of metal alone can move one
+  // bit's net to a tie cell of the other value placed beside it
+  logic [7:0] revision;
+
+  pa_revision_bit #(
+    .VALUE (Revision[0])
+  ) u_revision_bit_0 (
+    .value (revision[0])
+  );
+
+  pa_revision_bit #(
+    .VALUE (Revision[1])
+  ) u_revision_bit_1 (
+    .value (revision[1])
+  );
+
+  pa_revision_bit #(
+    .VALUE (Revision[2])
+  ) u_revision_bit_2 (
+    .value (revision[2])
+  );
+
+  pa_revision_bit #(
+    .VALUE (Revision[3])
+  ) u_revision_bit_3 (
+    .value (revision[3])
+  );
+
+  pa_revision_bit #(
+    .VALUE (Revision[4])
+  ) u_revision_bit_4 (
+    .value (revision[4])
+  );
+
+  pa_revision_bit #(
+    .VALUE (Revision[5])
+  ) u_revision_bit_5 (
+    .value (revision[5])
+  );
+
+  pa_revision_bit #(
+    .VALUE (Revision[6])
+  ) u_revision_bit_6 (
+    .value (revision[6])
+  );
+
+  pa_revision_bit #(
+    .VALUE (Revision[7])
+  ) u_revision_bit_7 (
+    .value (revision[7])
+  );
+
   // read mux
   logic [31:0] mapped_read_data;
 
@@ -202,7 +255,7 @@ module pa_register_file (
     mapped_read_data = 32'd0;
     if (mapped) begin
       case (int'(access_address[5:2]))
-        IndexId:         mapped_read_data = IdValue;
+        IndexId:         mapped_read_data = {BlockCode, revision};
         IndexStatus:     mapped_read_data = {25'd0, status_flags, busy};
         IndexCull:       mapped_read_data = {30'd0, cfg_front_ccw, cfg_cull_back};
         IndexTile:       mapped_read_data = {30'd0, cfg_tile_shift};
