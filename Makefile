@@ -8,7 +8,6 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
-include tools/eco.mk
 
 LEVELS := pa_slice alioth_pa
 LAYOUT_STEPS := floorplan scan_swap pdn global_place scan_stitch detail_place clock_tree global_route detail_route eco fill final
@@ -49,32 +48,6 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
-
-# functional ECO: the frozen RTL, bench and model copied under build/eco/source with the patches of eco/
-# applied, and the copy synthesized with the release's settings
-ECO := $(BUILD)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_FROZEN := $(sort $(wildcard rtl/*/*.sv tb/*.sv tb/*.rst model/*.py))
-ECO_RESULTS := $(BUILD)/alioth_pa_eco
-
-$(ECO)/source.key: $(ECO_PATCHES) $(ECO_FROZEN)
-$(ECO)/source/applied.txt: $(ECO)/source.key
-	rm -rf $(ECO)/source
-	mkdir -p $(ECO)/source
-	cp -r rtl tb model $(ECO)/source/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO)/source -p1 --forward --no-backup-if-mismatch < $$patch; done
-	sha256sum $(ECO_PATCHES) > $@
-$(ECO)/source/%: $(ECO)/source/applied.txt ;
-
-.PHONY: eco-source eco-synth
-eco-source: $(ECO)/source/applied.txt
-
-$(ECO_RESULTS)/synth.key: designs/alioth_pa_eco.json $(call design_files,alioth_pa_eco) \
-  tools/synthesize.tcl tools/tools.mk tools/eco.mk \
-  $(filter-out %.shift.sdc %.capture.sdc %.test.sdc,$(wildcard constraints/alioth_pa.*.sdc)) /opt/signoff/sdc.tcl
-$(ECO_RESULTS)/synth.v: $(ECO_RESULTS)/synth.key
-	$(call synthesize_patched,alioth_pa,alioth_pa_eco,$(ECO_RESULTS))
-eco-synth: $(ECO_RESULTS)/synth.v
 
 ifdef LEVEL
 
@@ -127,24 +100,6 @@ $(eval $(call layout_rules,eco,5_2_eco,5_2_detail_route,flow/eco.tcl flow/block_
 $(eval $(call layout_rules,fill,5_3_fill,5_2_eco,flow/fill.tcl flow/corners.tcl))
 $(eval $(call layout_rules,final,final,5_3_fill,flow/final.tcl $(CORNER_SCRIPTS)))
 $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb ;
-
-# functional ECO of the released top: the patched netlist's new and changed registers and their cones
-# brought into the routed database (flow/eco_cones.py plans it, flow/functional_eco.tcl builds it)
-ifeq ($(LEVEL),alioth_pa)
-include flow/functional_eco.mk
-ECO_LIBERTY := $(foreach group,SIMPLE AO OA INVBUF,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz))
-$(ECO_RESULTS)/eco.key: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/scan_order.txt $(NETLIST) \
-  $(ECO_RESULTS)/synth.v flow/eco_cones.py flow/functional_eco.tcl flow/functional_eco.mk $(CORNER_SCRIPTS) $(LAYOUT_INPUTS)
-$(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/eco.key
-	python3 flow/eco_cones.py --released $(NETLIST) --patched $(ECO_RESULTS)/synth.v --lef $(PLAN_LEFS) $(BLOCK_LEFS) \
-	  --liberty $(ECO_LIBERTY) --plan $(ECO_RESULTS)/eco_plan.tcl --figures $(ECO_RESULTS)/eco_plan.txt
-	ECO_START=$(RESULTS_DIR)/final.odb ECO_START_SPEF=$(RESULTS_DIR)/final.spef ECO_DIR=$(ECO_RESULTS) \
-	  ECO_PLAN=$(ECO_RESULTS)/eco_plan.tcl SCAN_ORDER=$(RESULTS_DIR)/scan_order.txt \
-	  $(call layout_stage,flow/functional_eco.tcl,$(ECO_RESULTS)/eco.log)
-$(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.spef $(ECO_RESULTS)/scan_order.txt: $(ECO_RESULTS)/final.odb ;
-.PHONY: functional_eco
-functional_eco: $(ECO_RESULTS)/final.odb
-endif
 
 # GDS: the routed DEF with the kit's cell layouts; the SRAMs have none in the kit and stay black boxes
 CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
@@ -236,11 +191,6 @@ $(foreach level,$(LEVELS),$(foreach target,$(LEVEL_TARGETS),\
   $(eval .PHONY: $(level)-$(target))\
   $(eval $(level)-$(target): $(BUILD)/$(level)/synth.v ; +$$(MAKE) --no-print-directory LEVEL=$(level) $(target))))
 
-# the functional ECO on the released top
-.PHONY: functional-eco
-functional-eco: alioth_pa-final $(ECO_RESULTS)/synth.v
-	+$(MAKE) --no-print-directory LEVEL=alioth_pa functional_eco
-
 # the top places the slice through the views of its routed layout, and counts its power estimate
 $(addprefix alioth_pa-,$(LEVEL_TARGETS)): pa_slice-views
 alioth_pa-power_estimate: pa_slice-power_estimate
@@ -265,31 +215,22 @@ $(addprefix early-,$(LEVELS)): early-%:
 equivalence-pa_slice: pa_slice-netlist
 	$(call equivalence,pa_slice,$(BUILD)/pa_slice/3_3_detail_place.v)
 
-# the sources of the top's ECO: its patched copy's locked limits, design description and bench
-.PHONY: signoff-design-alioth_pa_eco
-signoff-design-alioth_pa_eco: eco-source
-	signoff run signoff/alioth_pa_eco.toml --only lock,design,bench -j $(THREADS) --out $(ECO_RESULTS)/signoff/design
-
-# CI runs three makes side by side, each with its share of the machine's threads: the released top's source
-# groups, which take longest, the ECO's, and the rest in order. The patched copy is made first, since two of
-# them read it.
-CI_THREADS_TOP := 7
-CI_THREADS_ECO := 4
-CI_THREADS_REST := 4
-.PHONY: ci ci-top ci-eco ci-rest
-ci: eco-source
-	+$(MAKE) --no-print-directory --keep-going -j3 ci-top ci-eco ci-rest
+# CI runs two makes side by side, each with its share of the machine's threads: the top's source groups, which
+# take longest, and the rest in order
+CI_THREADS_TOP := 8
+CI_THREADS_REST := 7
+.PHONY: ci ci-top ci-rest
+ci:
+	+$(MAKE) --no-print-directory --keep-going -j2 ci-top ci-rest
 ci-top:
 	+$(MAKE) --no-print-directory signoff-design-alioth_pa THREADS=$(CI_THREADS_TOP)
-ci-eco:
-	+$(MAKE) --no-print-directory signoff-design-alioth_pa_eco THREADS=$(CI_THREADS_ECO)
 ci-rest:
 	+$(MAKE) --no-print-directory --keep-going signoff-design-pa_slice synth pa_slice-detail_place equivalence-pa_slice \
 	  $(addprefix early-,$(LEVELS)) pa_slice-targets proofs THREADS=$(CI_THREADS_REST)
 
 # proofs that back the reading of the bench's surviving mutants (tests/proofs)
 .PHONY: proofs
-proofs: eco-source
+proofs:
 	python3 tests/proofs/prove.py --work $(BUILD)/checks/proofs
 
 # project checks beyond the sign-off command, each run as LEVEL-CHECK, such as pa_slice-scan: the shift
@@ -381,81 +322,7 @@ flat: $(if $(filter $(RESULTS_DIR)/final.odb,$(FLAT_DATABASE)),$(RESULTS_DIR)/fi
 	  --block-spef $(BUILD)/$(FLAT_BLOCK)/final.spef --block-macros $(MACROS_$(FLAT_BLOCK)) --instances $(SLICES) \
 	  --runner "$(LAYOUT_SCRIPT)" --work $(CHECKS)/$(LEVEL)/flat
 
-# the ECO database of the top: its GDS, netlist, views and picture, and the project's own checks on it
-ifeq ($(LEVEL),alioth_pa)
-.PHONY: $(addprefix eco_,gds views picture scan chains reset clocks vt targets flat)
-ECO_CHECKS := $(CHECKS)/alioth_pa_eco
-
-$(ECO_RESULTS)/gds.key: $(ECO_RESULTS)/final.def flow/merge_gds.py $(PLATFORM_DIR)/KLayout/asap7.lyt $(CELL_GDS) \
-  $(BLOCK_GDS) $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLAN_LEFS)
-$(ECO_RESULTS)/final.gds: $(ECO_RESULTS)/gds.key
-	python3 flow/merge_gds.py --def $(ECO_RESULTS)/final.def --top $(LEVEL) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLAN_LEFS) $(BLOCK_LEFS) --gds $(CELL_GDS) \
-	  --block-gds $(BLOCK_GDS) --black-boxes $(MACROS) $(BLOCK_MACROS) --output $@ 2>&1 | tee $(ECO_RESULTS)/gds.log
-eco_gds: $(ECO_RESULTS)/final.gds
-
-$(ECO_RESULTS)/views_routed.key: $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final.spef flow/views.tcl flow/corners.tcl \
-  $(LAYOUT_INPUTS)
-$(ECO_RESULTS)/views/routed/$(LEVEL).lef: $(ECO_RESULTS)/views_routed.key
-	RESULTS_DIR=$(ECO_RESULTS) CORNERS=slow $(call layout_stage,flow/views.tcl,$(ECO_RESULTS)/views_slow.log)
-	RESULTS_DIR=$(ECO_RESULTS) CORNERS=typical $(call layout_stage,flow/views.tcl,$(ECO_RESULTS)/views_typical.log)
-	RESULTS_DIR=$(ECO_RESULTS) CORNERS=fast $(call layout_stage,flow/views.tcl,$(ECO_RESULTS)/views_fast.log)
-eco_views: $(ECO_RESULTS)/views/routed/$(LEVEL).lef
-
-$(ECO_RESULTS)/routed_picture.key: $(ECO_RESULTS)/final.def flow/picture.py
-$(ECO_RESULTS)/$(LEVEL)_routed.png: $(ECO_RESULTS)/routed_picture.key
-	python3 flow/picture.py --def $(ECO_RESULTS)/final.def --output $@ \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLAN_LEFS) $(BLOCK_LEFS)
-eco_picture: $(ECO_RESULTS)/$(LEVEL)_routed.png
-
-$(ECO_RESULTS)/final.v: $(ECO_RESULTS)/final.odb
-	$(call layout_netlist,$<,$@)
-
-eco_scan: $(CELL_MODELS) $(ECO_RESULTS)/final.v
-	python3 tests/scan/shift_test.py --top $(LEVEL) --netlist $(ECO_RESULTS)/final.v $(BUILD)/pa_slice/final.v \
-	  --order $(ECO_RESULTS)/scan_order.txt $(SCAN_TESTER_$(LEVEL)) --cells $(CELL_MODELS) --model $(MACRO_MODELS) \
-	  --work $(ECO_CHECKS)/scan --simulate "$(SIMULATE)"
-
-eco_chains: $(ECO_RESULTS)/final.odb
-	python3 tests/scan/chain_balance.py --level $(LEVEL) --order $(ECO_RESULTS)/scan_order.txt
-
-eco_reset: $(CELL_MODELS) $(ECO_RESULTS)/synth.v
-	status=0; \
-	python3 tests/reset/reset_test.py --name "$(LEVEL) ECO RTL" --bench $(LEVEL)_reset_tb --work $(ECO_CHECKS)/reset_rtl \
-	  --sources $(CELL_MODELS) $(MACRO_MODELS) $(call design_files,alioth_pa_eco) --simulate "$(SIMULATE)" || status=1; \
-	python3 tests/reset/reset_test.py --name "$(LEVEL) ECO netlist" --bench $(LEVEL)_reset_tb \
-	  --work $(ECO_CHECKS)/reset_netlist --sources $(CELL_MODELS) $(MACRO_MODELS) $(ECO_RESULTS)/synth.v \
-	  $(BUILD)/pa_slice/synth.v --simulate "$(SIMULATE)" || status=1; \
-	exit $$status
-
-eco_clocks: $(ECO_RESULTS)/final.odb
-	python3 flow/check_clocks.py --level $(LEVEL) --database $< --spef $(ECO_RESULTS)/final.spef --block-masters pa_slice \
-	  --block $(foreach slice,$(SLICES),$(slice)=$(CHECKS)/pa_slice/clocks/figures.json) \
-	  --runner "$(LAYOUT_SCRIPT)" --work $(ECO_CHECKS)/clocks --figures $(ECO_CHECKS)/clocks/figures.json
-
-eco_vt: $(ECO_RESULTS)/final.odb
-	python3 flow/check_vt.py --level $(LEVEL) $(ECO_RESULTS)/final.def
-
-eco_targets: $(ECO_RESULTS)/final.odb flow/check_floorplan.py
-	python3 flow/check_floorplan.py $(LEVEL) --floorplan $(RESULTS_DIR)/1_floorplan.def --placed $(ECO_RESULTS)/final.def \
-	  --settings flow/$(LEVEL).mk --lef $(PLAN_LEFS) $(BLOCK_LEFS) --stage final
-
-eco_flat: $(ECO_RESULTS)/final.odb
-	python3 flow/flat_timing.py --level $(LEVEL) --database $(ECO_RESULTS)/final.odb --spef $(ECO_RESULTS)/final.spef \
-	  --macros $(MACROS) --block pa_slice --block-database $(BUILD)/pa_slice/final.odb \
-	  --block-spef $(BUILD)/pa_slice/final.spef --block-macros $(MACROS_pa_slice) --instances $(SLICES) \
-	  --runner "$(LAYOUT_SCRIPT)" --work $(ECO_CHECKS)/flat
 endif
-
-endif
-
-# the ECO database's build steps and own checks, each run as eco-STEP, such as eco-scan
-ECO_STEPS := gds views picture scan chains reset clocks vt targets flat
-$(foreach step,$(ECO_STEPS),\
-  $(eval .PHONY: eco-$(step))\
-  $(eval eco-$(step): functional-eco pa_slice-views ; +$$(MAKE) --no-print-directory LEVEL=alioth_pa eco_$(step)))
-eco-scan: pa_slice-netlist pa_slice-final_netlist
-eco-gds: pa_slice-gds
 
 # the top timed flat over the routed slices
 .PHONY: alioth_pa-flat
@@ -478,26 +345,16 @@ $(SHIFT_POWER): $(BUILD)/pa_slice/signoff/shift/report.json flow/shift_power.py
 	python3 flow/shift_power.py --report $< --block pa_slice --output $@
 signoff-shift-alioth_pa: $(SHIFT_POWER)
 
-# the top after its functional ECO, in full and on its shift workload; ECO_SIGNOFF_OPTIONS=--record wrote the
-# configuration's first record
-.PHONY: signoff-full-alioth_pa_eco signoff-shift-alioth_pa_eco
-ECO_SIGNOFF_OPTIONS ?= $(SIGNOFF_OPTIONS)
-signoff-full-alioth_pa_eco:
-	signoff run signoff/alioth_pa_eco.toml $(ECO_SIGNOFF_OPTIONS) -j $(THREADS) --out $(ECO_RESULTS)/signoff/full
-signoff-shift-alioth_pa_eco: $(SHIFT_POWER)
-	signoff run signoff/alioth_pa_eco_shift.toml --only power,ir -j $(THREADS) --out $(ECO_RESULTS)/signoff/shift
-
-# every level rebuilt to its GDS, the slice with the views that the top is placed on, and the top's ECO on its
-# released layout. The released top itself is signed off by make signoff-full-alioth_pa signoff-shift-alioth_pa
-# and its checks as alioth_pa-CHECK, which make signoff leaves out.
+# every level rebuilt to its GDS, the slice with the views that the top is placed on
 .PHONY: signoff-build
-signoff-build: pa_slice-final pa_slice-gds pa_slice-views alioth_pa-final functional-eco eco-gds
+signoff-build: pa_slice-final pa_slice-gds pa_slice-views alioth_pa-final alioth_pa-gds
 
-# the whole sign-off: the command on the slice and on the top's ECO, then the project's own checks on the final
-# layouts, the slice's before the top's, since the top's clock check adds the slice's figures. Every step runs
-# whatever an earlier one gave, a line for each closes the run, and any failure fails the target.
-SIGNOFF_STEPS := signoff-full-pa_slice signoff-full-alioth_pa_eco signoff-shift-pa_slice signoff-shift-alioth_pa_eco \
-  $(addprefix pa_slice-,scan reset clocks chains vt targets) $(addprefix eco-,scan reset clocks chains vt targets flat)
+# the whole sign-off: the command on both levels, then the project's own checks on the final layouts, the
+# slice's before the top's, since the top's clock check adds the slice's figures. Every step runs whatever an
+# earlier one gave, a line for each closes the run, and any failure fails the target.
+SIGNOFF_STEPS := signoff-full-pa_slice signoff-full-alioth_pa signoff-shift-pa_slice signoff-shift-alioth_pa \
+  $(addprefix pa_slice-,scan reset clocks chains vt targets) \
+  $(addprefix alioth_pa-,scan reset clocks chains vt targets flat)
 SIGNOFF_FINAL = SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF=$(BUILD)/$${step%%-*}/final.spef \
   VT_DESIGN=$(BUILD)/$${step%%-*}/final.def TARGETS_STAGE=final
 DRY_RUN := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),dry run: )

@@ -6,11 +6,9 @@ HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := slow typical fast
 
 .PHONY: handoff check-views $(addsuffix -handoff,$(LEVELS))
-# the slice hands off its routed database, the top the database of its functional ECO
-pa_slice-handoff: pa_slice-final pa_slice-gds pa_slice-views
-	+$(MAKE) --no-print-directory LEVEL=pa_slice handoff_views
-alioth_pa-handoff: functional-eco eco-gds eco-views
-	+$(MAKE) --no-print-directory LEVEL=alioth_pa HANDOFF_SOURCE=$(ECO_RESULTS) handoff_views
+# each level hands off its routed database
+$(addsuffix -handoff,$(LEVELS)): %-handoff: %-final %-gds %-views
+	+$(MAKE) --no-print-directory LEVEL=$* handoff_views
 handoff: $(addsuffix -handoff,$(LEVELS))
 
 ifdef LEVEL
