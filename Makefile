@@ -10,7 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 
 LEVELS := pa_slice alioth_pa
-LAYOUT_STEPS := floorplan scan_swap pdn global_place scan_stitch detail_place clock_tree global_route detail_route eco fill final
+LAYOUT_STEPS := floorplan scan_swap pdn global_place place_spares scan_stitch detail_place clock_tree global_route detail_route eco fill final
 
 # macros and hardened blocks of each level
 MACROS_pa_slice := fakeram7_64x256
@@ -88,7 +88,8 @@ endef
 $(eval $(call layout_rules,scan_swap,2_1_scan,1_floorplan,flow/scan_swap.tcl))
 $(eval $(call layout_rules,pdn,2_2_power,2_1_scan,flow/pdn.tcl flow/$(LEVEL).pdn.tcl))
 $(eval $(call layout_rules,global_place,3_1_global_place,2_2_power,flow/global_place.tcl))
-$(eval $(call layout_rules,scan_stitch,3_2_scan_stitch,3_1_global_place,flow/scan_stitch.tcl))
+$(eval $(call layout_rules,place_spares,3_1_spares,3_1_global_place,flow/place_spares.tcl))
+$(eval $(call layout_rules,scan_stitch,3_2_scan_stitch,3_1_spares,flow/scan_stitch.tcl))
 $(eval $(call layout_rules,detail_place,3_3_detail_place,3_2_scan_stitch,flow/detail_place.tcl))
 
 # clock tree and routing, timed at the slow and fast corners
@@ -226,7 +227,12 @@ ci-top:
 	+$(MAKE) --no-print-directory signoff-design-alioth_pa THREADS=$(CI_THREADS_TOP)
 ci-rest:
 	+$(MAKE) --no-print-directory --keep-going signoff-design-pa_slice synth pa_slice-detail_place equivalence-pa_slice \
-	  $(addprefix early-,$(LEVELS)) pa_slice-targets proofs THREADS=$(CI_THREADS_REST)
+	  $(addprefix early-,$(LEVELS)) pa_slice-targets proofs spare-cases THREADS=$(CI_THREADS_REST)
+
+# the spare check on its own cases, one clean and one for each fault that it must find
+.PHONY: spare-cases
+spare-cases:
+	python3 tests/cases/spares/run_cases.py --platform $(PLATFORM_DIR) --work $(BUILD)/checks/spare_cases
 
 # proofs that back the reading of the bench's surviving mutants (tests/proofs)
 .PHONY: proofs
@@ -235,7 +241,7 @@ proofs:
 
 # project checks beyond the sign-off command, each run as LEVEL-CHECK, such as pa_slice-scan: the shift
 # simulation, chain balance, four-state reset, clock tree and threshold-voltage share
-CHECK_TARGETS := scan chains reset clocks vt final_netlist
+CHECK_TARGETS := scan chains reset clocks vt spares final_netlist
 CHECKS := $(BUILD)/checks
 CHECK_THREADS := 4
 CELL_MODELS := $(CHECKS)/cells/asap7_cells.v
@@ -309,6 +315,16 @@ VT_DESIGN ?= $(RESULTS_DIR)/3_3_detail_place.def
 vt: $(if $(filter $(RESULTS_DIR)/3_3_detail_place.def,$(VT_DESIGN)),$(RESULTS_DIR)/3_3_detail_place.odb)
 	python3 flow/check_vt.py --level $(LEVEL) $(VT_DESIGN)
 
+# spare cells of the routed level, each group's place and the ties of their inputs, and the spare report that a
+# metal-only ECO starts from
+SPARE_CLOCK_ROOT_pa_slice := port:clk
+SPARE_CLOCK_ROOT_alioth_pa := inst:u_core_clock_mux.u_mux
+spares: $(RESULTS_DIR)/final.odb flow/check_spares.py
+	python3 flow/check_spares.py $(LEVEL) --def $(RESULTS_DIR)/final.def --lef $(PLAN_LEFS) $(BLOCK_LEFS) \
+	  --settings flow/$(LEVEL).mk --order $(RESULTS_DIR)/scan_order.txt \
+	  --clock-root $(SPARE_CLOCK_ROOT_$(LEVEL)) $(if $(BLOCKS_$(LEVEL)),--blocks $(BLOCKS_$(LEVEL))) \
+	  --report $(RESULTS_DIR)/reports/spares.txt
+
 # setup and hold of the routed level timed flat with its block's netlist and parasitics in every copy, in
 # every mode at every corner; FLAT_DATABASE names another layout of the level, such as a clock-tree trial,
 # whose wires are estimated from its placement unless FLAT_SPEF gives them
@@ -353,8 +369,8 @@ signoff-build: pa_slice-final pa_slice-gds pa_slice-views alioth_pa-final alioth
 # slice's before the top's, since the top's clock check adds the slice's figures. Every step runs whatever an
 # earlier one gave, a line for each closes the run, and any failure fails the target.
 SIGNOFF_STEPS := signoff-full-pa_slice signoff-full-alioth_pa signoff-shift-pa_slice signoff-shift-alioth_pa \
-  $(addprefix pa_slice-,scan reset clocks chains vt targets) \
-  $(addprefix alioth_pa-,scan reset clocks chains vt targets flat)
+  $(addprefix pa_slice-,scan reset clocks chains vt targets spares) \
+  $(addprefix alioth_pa-,scan reset clocks chains vt targets spares flat)
 SIGNOFF_FINAL = SCAN_STAGE=final CLOCK_STAGE=final CLOCK_SPEF=$(BUILD)/$${step%%-*}/final.spef \
   VT_DESIGN=$(BUILD)/$${step%%-*}/final.def TARGETS_STAGE=final
 DRY_RUN := $(if $(findstring n,$(firstword -$(MAKEFLAGS))),dry run: )

@@ -685,6 +685,83 @@ placed so that VDD bumps sit over the macro columns, where the current is
 drawn.
 
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later change of the metal layers alone.
+They are not in the RTL, so the synthesized cell counts stay those of the
+function. The flow inserts them after global placement in groups of one fixed
+mix per level, each group with a tie cell (``TIELOx1``) that holds every input
+of its cells low. Outputs stay open. Each group's spare flops take their clock
+from the core clock's root before the tree is built, so that they are sinks of
+the core tree from the start, and are stitched into the level's chains like
+any other core-clock flop (phase 0 at the top). Their data inputs are tied and
+their scan enables join the enable tree. Spares and their ties are marked
+dont-touch, so no repair, resizing or buffering changes them, and fill passes
+around them. The flops are freed only while the chains are stitched and the
+tree is built, which connect them.
+
+The groups stand on a grid over the logic area, one group in each square that
+is at least a quarter logic area, at the point of that area nearest the
+square's centroid. The logic area is sampled every 2 um over the rows, and
+groups are added until every point lies within the reach less a margin of
+3 um in the slice and 4 um at the top, so that the cells that the tree and
+repair add later are covered too. The band above the slices, the channels
+between the slices, the macros' halos and the top's channels (points whose
+distances to their two nearest macros or slices add up to 20 um at most) are
+outside the logic area and hold no group. In the slice the logic area is the
+channel between the macro columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slice
+     - Top
+   * - grid pitch, reach
+     - 20 um, 20 um
+     - 36 um, 30 um
+   * - flops in a group
+     - 2 ``SDFHx1``
+     - 3 ``SDFHx1``
+   * - gates in a group
+     - 18
+     - 24
+   * - groups
+     - 7
+     - 29
+
+The top's mix follows the 363 gates that the FRAME_CYCLES change of release
+1.1.1 built, by cell function: ``OA332`` 70, ``INV`` 65, ``AO32`` 50,
+``AO21`` 29, ``OA22`` 22, ``OR2`` and ``OA211`` 15 each, ``NAND2`` 14,
+``OA331`` 13 and ten other functions with 8 or fewer. A top group holds 4
+``OA332x1``, 4 ``INVx1``, 3 ``AO32x1``, 2 ``AO21x1`` and one each of
+``OA22x2``, ``OR2x2``, ``OA211x2``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``,
+``AND3x1``, ``OAI21x1``, ``OA331x1``, ``OR3x1`` and ``OR4x1``. The register
+file stands at the west end of the strip, beside the bank column, and the two
+groups nearest it lie within 30 um of its cells. Their 6 flops and 48 gates
+hold a change of 4 flops and 40 gates in the proportions of that histogram
+(8 ``OA332``, 8 ``INV``, 6 ``AO32``), and any two other groups of the strip
+hold the same again.
+
+The slice has had no change of its own, so its mix follows the logic of its
+synthesized netlist: ``INV`` 1,794, ``AO32`` 948, ``OA332`` 664, ``FA`` 322,
+``AO21`` 247 and the simple gates. A slice group holds 3 ``INVx1``, 3
+``AO32x1``, 2 ``OA332x1``, 2 ``AO21x1`` and one each of ``FAx1``,
+``NOR2x1``, ``NAND2x1``, ``AND2x2``, ``OR2x2``, ``OA22x2``, ``XOR2x2`` and
+``OAI21x1``. The gates are of the low threshold, since a metal-only change
+cannot swap a cell's flavour, and the flops are regular, like the design's.
+
+Each bit of the ID register's revision field is driven by a tie cell of its
+own (``u_register_file.u_revision_bit_N.g_tie.u_tie``), and a tie cell of the
+other value (``revision_alternate_N``) is fixed beside it, the eight pairs in
+one row by the register file. A bit is changed by moving its net from the one
+cell to the other in the metal layers.
+
+``make LEVEL-spares`` checks the final DEF of a level and writes the spare
+report (``build/LEVEL/reports/spares.txt``: instance, cell, group and place of
+every spare) that a metal-only change starts from.
+
 Measured outlines
 -----------------
 

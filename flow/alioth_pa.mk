@@ -30,6 +30,21 @@ export PORT_BUFFER_REACH = 5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# spare cells, in groups on a grid over the strip, inserted after global placement; gaps between macros up to
+# SPARE_CHANNEL_MAX wide are channels and hold none
+export SPARE_MIX = SDFHx1_ASAP7_75t_R:3 OA332x1_ASAP7_75t_L:4 INVx1_ASAP7_75t_L:4 AO32x1_ASAP7_75t_L:3 \
+  AO21x1_ASAP7_75t_L:2 OA22x2_ASAP7_75t_L:1 OR2x2_ASAP7_75t_L:1 OA211x2_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:1 \
+  NOR2x1_ASAP7_75t_L:1 AND2x2_ASAP7_75t_L:1 AND3x1_ASAP7_75t_L:1 OAI21x1_ASAP7_75t_L:1 OA331x1_ASAP7_75t_L:1 \
+  OR3x1_ASAP7_75t_L:1 OR4x1_ASAP7_75t_L:1
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_PITCH = 36
+export SPARE_REACH = 30
+export SPARE_REACH_MARGIN = 4
+export SPARE_SAMPLE_STEP = 2
+export SPARE_ROW_WIDTH = 8
+export SPARE_CHANNEL_MAX = 20
+export REVISION_TIES = u_register_file.u_revision_bit*.u_tie
+
 # scan
 export SCAN_CHAINS = 4
 export SCAN_NOT_LAST = *sync.stage1*

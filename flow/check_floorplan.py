@@ -203,8 +203,8 @@ class Report:
         sys.exit(1 if self.failed else 0)
 
 
-def utilization(design, lef, settings, top=None):
-    """Cells and taps over the core less the macros, the core cut off at top where given."""
+def utilization(design, lef, settings, top=None, extra=0.0):
+    """Cells and taps, and an extra cell area, over the core less the macros, the core cut off at top where given."""
     margin = float(settings.get("CORE_MARGIN", 0))
     x0, y0, x1, y1 = design["die"]
     core = (x0, y0 + margin, x1, min(y1 - margin, top) if top else y1 - margin)
@@ -216,7 +216,7 @@ def utilization(design, lef, settings, top=None):
             macro_area += (right - left) * max(0.0, min(upper, core[3]) - max(bottom, core[1]))
         else:
             cell_area += width * height
-    return 100 * cell_area / ((core[2] - core[0]) * (core[3] - core[1]) - macro_area)
+    return 100 * (cell_area + extra) / ((core[2] - core[0]) * (core[3] - core[1]) - macro_area)
 
 
 def chain_step(design, lef, instance, pin):
@@ -393,6 +393,14 @@ def main():
         figure = utilization(floorplan, lef, settings)
         report.check("utilization at the floorplan", abs(figure - UTILIZATION) <= UTILIZATION_TOLERANCE,
                      f"{figure:.2f}% against {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
+
+        # the spares join the cells of the floorplan's netlist
+        spare_area = sum(lef[component["master"]]["size"][0] * lef[component["master"]]["size"][1]
+                         for name, component in design["components"].items() if name.startswith("spare_"))
+        with_spares = utilization(floorplan, lef, settings, extra=spare_area)
+        report.check("utilization with the spares", spare_area > 0 and abs(with_spares - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{with_spares:.2f}% with {spare_area:.1f} um2 of spares, against {UTILIZATION:.0f} +- "
+                     f"{UTILIZATION_TOLERANCE:.0f}")
 
         # vertex cache: buffer 0 on the west edge mirrored, buffer 1 on the east edge in R0, copy k in row k
         wrong = []

@@ -59,7 +59,18 @@ def read_settings(path):
         raise Unreadable(f"{path}: unparsed SPARE_REACH {settings['SPARE_REACH']}")
     if reach <= 0:
         raise Unreadable(f"{path}: SPARE_REACH {reach:g} is not positive")
-    return mix, reach
+
+    # the logic area leaves out the macros' halos and, where a level sets SPARE_CHANNEL_MAX, its channels
+    area = {}
+    for name in ("MACRO_HALO", "SPARE_CHANNEL_MAX"):
+        if settings.get(name):
+            try:
+                area[name] = float(settings[name])
+            except ValueError:
+                raise Unreadable(f"{path}: unparsed {name} {settings[name]}")
+    if "MACRO_HALO" not in area:
+        raise Unreadable(f"{path} sets no MACRO_HALO")
+    return mix, reach, area
 
 
 def read_lef(paths):
@@ -291,6 +302,21 @@ def centre(design, name):
     return x + width / 2, y + height / 2
 
 
+def box(design, name):
+    component = design["components"][name]
+    x, y, orient = component["place"]
+    width, height = design["lef"][component["master"]]["size"]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def box_distance(box, x, y):
+    dx = max(box[0] - x, 0, x - box[2])
+    dy = max(box[1] - y, 0, y - box[3])
+    return (dx * dx + dy * dy) ** 0.5
+
+
 def area(design, name):
     width, height = design["lef"][master_of(design, name)]["size"]
     return width * height
@@ -347,6 +373,8 @@ def main():
     parser.add_argument("--settings", required=True, type=pathlib.Path, help="the level's settings, with SPARE_MIX and SPARE_REACH")
     parser.add_argument("--order", required=True, type=pathlib.Path, help="the level's scan_order.txt")
     parser.add_argument("--clock-root", required=True, help="port:NAME or inst:NAME, whose net is the core clock root")
+    parser.add_argument("--blocks", nargs="*", default=[], help="masters of the hardened blocks, whose band and "
+                        "channels lie outside the logic area")
     parser.add_argument("--report", required=True, type=pathlib.Path, help="list of spares, written when the check passes")
     options = parser.parse_args()
     root_kind = re.fullmatch(r"(port|inst):(\S+)", options.clock_root)
@@ -369,7 +397,7 @@ def main():
 
     print(f"spares {options.level}: {options.design}")
     try:
-        mix, reach = read_settings(options.settings)
+        mix, reach, logic_area = read_settings(options.settings)
         lef = read_lef(options.lef)
         design = read_def(options.design, lef)
         ahead = read_order(options.order)
@@ -431,6 +459,27 @@ def main():
     spare_cells = set(spares) | set(ties)
     placed = []
     farthest = None
+
+    # the band above the hardened blocks and the channels between them lie outside the logic area, as do the
+    # channels between macros: points whose distances to their two nearest macros add up to SPARE_CHANNEL_MAX
+    macro_boxes = [box(design, name) for name, component in components.items()
+                   if design["lef"][component["master"]]["class"] == "BLOCK" and component["place"]]
+    block_bottoms = [box(design, name)[1] for name, component in components.items()
+                     if component["master"] in options.blocks and component["place"]]
+    if options.blocks and not block_bottoms:
+        fault("read", f"no placed block of {' '.join(options.blocks)} in {options.design}")
+        finish("")
+    block_line = min(block_bottoms) - logic_area["MACRO_HALO"] - 1 if block_bottoms else None
+
+    def outside_logic(x, y):
+        if block_line is not None and y >= block_line:
+            return True
+        if "SPARE_CHANNEL_MAX" in logic_area and len(macro_boxes) > 1:
+            nearest = sorted(box_distance(macro, x, y) for macro in macro_boxes)[:2]
+            return sum(nearest) <= logic_area["SPARE_CHANNEL_MAX"]
+        return False
+
+    outside = []
     for name, component in components.items():
         master = component["master"]
         if design["lef"][master]["class"] == "BLOCK" or master.startswith(PHYSICAL):
@@ -444,6 +493,9 @@ def main():
             continue
         x, y = centre(design, name)
         distance = min((x - cx) ** 2 + (y - cy) ** 2 for cx, cy in centres.values()) ** 0.5
+        if outside_logic(x, y):
+            outside.append(distance)
+            continue
         if farthest is None or distance > farthest[0]:
             farthest = (distance, name)
         if distance > reach:
@@ -462,6 +514,9 @@ def main():
               f"spares {100 * len(spare_placed) / len(placed):.2f}%")
         print(f"  cell area {total_area:.2f} um2 with the spares and {total_area - spare_area:.2f} um2 without, "
               f"spares {100 * spare_area / total_area:.2f}%")
+    if outside:
+        print(f"  {len(outside)} cells in the band and channels, outside the logic area, the farthest "
+              f"{max(outside):.2f} um from a group centre")
     if farthest:
         print(f"  farthest logic cell {farthest[1]} at {farthest[0]:.2f} um from a group centre, reach {reach:g} um")
 

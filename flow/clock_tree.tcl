@@ -13,6 +13,15 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# the spare flops are sinks of the tree, which connects them to its leaves, and are held again before repair
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 set reports $::env(RESULTS_DIR)/reports
 file mkdir $reports
 set figures $reports/clock_tree.txt
@@ -557,6 +566,10 @@ if {[info exists ::env(CLOCK_BLOCK_INSERTION)]} {
   detailed_placement
 }
 
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+
 # port budgets follow the tree from here on, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -594,6 +607,7 @@ set after_setup [llength [$block getInsts]]
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
 set after_hold [llength [$block getInsts]]
+puts "scan enable loads moved back under the fanout: [balance_scan_enable $block]"
 foreach net $held_enable_nets {
   $net setDoNotTouch 0
 }

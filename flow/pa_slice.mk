@@ -16,6 +16,17 @@ export CLOCK_PIN_GAP = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# spare cells, in groups on a grid over the channel, inserted after global placement
+export SPARE_MIX = SDFHx1_ASAP7_75t_R:2 INVx1_ASAP7_75t_L:3 AO32x1_ASAP7_75t_L:3 OA332x1_ASAP7_75t_L:2 \
+  AO21x1_ASAP7_75t_L:2 FAx1_ASAP7_75t_L:1 NOR2x1_ASAP7_75t_L:1 NAND2x1_ASAP7_75t_L:1 AND2x2_ASAP7_75t_L:1 \
+  OR2x2_ASAP7_75t_L:1 OA22x2_ASAP7_75t_L:1 XOR2x2_ASAP7_75t_L:1 OAI21x1_ASAP7_75t_L:1
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_PITCH = 20
+export SPARE_REACH = 20
+export SPARE_REACH_MARGIN = 3
+export SPARE_SAMPLE_STEP = 2
+export SPARE_ROW_WIDTH = 6
+
 # scan
 export SCAN_CHAINS = 4
 export SCAN_NOT_LAST = *sync.stage1*

@@ -1,8 +1,17 @@
 source [file dirname [info script]]/kit.tcl
-read_db $::env(RESULTS_DIR)/3_1_global_place.odb
+read_db $::env(RESULTS_DIR)/3_1_spares.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# the spare flops, held from repair, take their chain and scan enable here
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 
 proc centre {object} {
   set box [$object getBBox]
@@ -390,4 +399,7 @@ for {set j 0} {$j < [llength $orders]} {incr j} {
 }
 close $file
 
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
 write_db $::env(RESULTS_DIR)/3_2_scan_stitch.odb
