@@ -46,6 +46,7 @@ if {[sta::worst_slack_cmd max] < 0} {
 
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_REPAIR_OPTIONS)
+puts "scan enable loads moved back under the fanout: [balance_scan_enable $block]"
 foreach net $held_enable_nets {
   $net setDoNotTouch 0
 }
