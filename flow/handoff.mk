@@ -1,5 +1,5 @@
-# hand-off views of each routed level for chip integration, in build/handoff/LEVEL: the GDS with every block
-# merged, the abstract, a timing view and extracted parasitics for each corner, the routed netlist, the
+# hand-off views of each routed level for chip integration, in build/handoff/LEVEL: the spare report, the GDS
+# with every block merged, the abstract, a timing view and extracted parasitics for each corner, the routed netlist, the
 # constraints of each mode as the timer reads them, and a manifest of checksums and the commit
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
@@ -16,7 +16,7 @@ ifdef LEVEL
 .PHONY: handoff_views
 HANDOFF_DIR := $(HANDOFF)/$(LEVEL)
 VIEW_MODES := $(patsubst constraints/views/$(LEVEL).%.sdc,%,$(wildcard constraints/views/$(LEVEL).*.sdc))
-HANDOFF_FILES := $(LEVEL).gds $(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(LEVEL)_$(corner).lib) $(LEVEL).v \
+HANDOFF_FILES := $(LEVEL).spares.txt $(LEVEL).gds $(LEVEL).lef $(foreach corner,$(HANDOFF_CORNERS),$(LEVEL)_$(corner).lib) $(LEVEL).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(LEVEL)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(LEVEL).$(mode).sdc) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(LEVEL)_$(mode)_$(corner).lib))
 HANDOFF_SOURCE ?= $(RESULTS_DIR)
@@ -26,9 +26,10 @@ export HANDOFF_DIR
 # the layout, abstract and timing views as the level above uses them, then the parasitics of each corner, each
 # extracted in a session with that corner alone, the constraints of each mode on those parasitics, and a
 # timing view of each corner for every mode with view constraints under constraints/views
-handoff_views: $(HANDOFF_SOURCE)/final.gds $(HANDOFF_SOURCE)/views/routed/$(LEVEL).lef $(HANDOFF_SOURCE)/final.v
+handoff_views: $(HANDOFF_SOURCE)/final.gds $(HANDOFF_SOURCE)/views/routed/$(LEVEL).lef $(HANDOFF_SOURCE)/final.v spares
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)
+	cp $(HANDOFF_SOURCE)/reports/spares.txt $(HANDOFF_DIR)/$(LEVEL).spares.txt
 	cp $(HANDOFF_SOURCE)/final.gds $(HANDOFF_DIR)/$(LEVEL).gds
 	cp $(HANDOFF_SOURCE)/views/routed/$(LEVEL).lef $(HANDOFF_DIR)/
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SOURCE)/views/routed/$(LEVEL)_$(corner).lib) $(HANDOFF_DIR)/
