@@ -267,7 +267,8 @@ foreach group $groups clock_net $group_nets trunk $group_trunks {
   set target [expr {$registers - $::env(MACRO_CLOCK_LEAD)}]
 
   # candidates by the arrival at their driver plus the buffer's own delay, first guessed and then taken
-  # from the last one tried
+  # from the last one tried. Six tries left the top's western bank 46 ps ahead of its registers once the spares
+  # joined the tree, and the level's skew at 89 ps, so up to twenty are tried
   set distance [expr {round($::env(MACRO_CLOCK_TAP_DISTANCE) * $dbu)}]
   set near {}
   foreach candidate $nets {
@@ -285,7 +286,7 @@ foreach group $groups clock_net $group_nets trunk $group_trunks {
   set tried {}
   set best {}
   set best_error {}
-  for {set attempt 0} {$attempt < 6} {incr attempt} {
+  for {set attempt 0} {$attempt < 20} {incr attempt} {
     set choice {}
     set choice_error {}
     foreach candidate $near {
