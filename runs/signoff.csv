@@ -2,33 +2,33 @@ name,figure,value
 alioth_pa,bench_axi_error_long_entries,0
 alioth_pa,bench_core_reset_long_entries,0
 alioth_pa,bench_culled_long_entries,0
-alioth_pa,bench_culled_prims_per_kcycle,799
+alioth_pa,bench_culled_prims_per_kcycle,800
 alioth_pa,bench_fresh_long_entries,0
-alioth_pa,bench_fresh_prims_per_kcycle,419
+alioth_pa,bench_fresh_prims_per_kcycle,421
 alioth_pa,bench_limits_long_entries,0
 alioth_pa,bench_long_entries,0
 alioth_pa,bench_mixed_long_entries,110
 alioth_pa,bench_multitile_long_entries,0
-alioth_pa,bench_multitile_prims_per_kcycle,951
+alioth_pa,bench_multitile_prims_per_kcycle,953
 alioth_pa,bench_planes_long_entries,23
 alioth_pa,bench_prims_per_kcycle,1002
-alioth_pa,bench_shift_end_ns,241111
-alioth_pa,bench_shift_start_ns,61112
+alioth_pa,bench_shift_end_ns,241231
+alioth_pa,bench_shift_start_ns,61232
 alioth_pa,bench_strip_long_entries,0
-alioth_pa,bench_strip_prims_per_kcycle,815
-alioth_pa,cell_area_um2,8344.47
+alioth_pa,bench_strip_prims_per_kcycle,814
+alioth_pa,cell_area_um2,8455.58
 alioth_pa,core_area_um2,91352.4
 alioth_pa,die_area_um2,91557.7
-alioth_pa,excepted_endpoints,610
+alioth_pa,excepted_endpoints,608
 alioth_pa,exceptions,13
-alioth_pa,hold_slack_ns,0.004909
+alioth_pa,hold_slack_ns,0.00698
 alioth_pa,max_delays_ns,1
 alioth_pa,period_ns,1
-alioth_pa,power_mw,190.015
-alioth_pa,setup_slack_ns,0.030822
-alioth_pa,synth_cells,39537
-alioth_pa,timed_endpoints,72699
-alioth_pa,wire_length_um,626623
+alioth_pa,power_mw,190.712
+alioth_pa,setup_slack_ns,0.01495
+alioth_pa,synth_cells,39719
+alioth_pa,timed_endpoints,73181
+alioth_pa,wire_length_um,627495
 alioth_pa_eco,bench_axi_error_long_entries,0
 alioth_pa_eco,bench_core_reset_long_entries,0
 alioth_pa_eco,bench_culled_long_entries,0
