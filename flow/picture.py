@@ -12,6 +12,7 @@ GROUP_COLOURS = [0xE67E22, 0x2980B9, 0x27AE60, 0x8E44AD, 0xC0392B, 0xD4AC0D, 0x1
                  0xF1948A, 0x7DCEA0, 0x1A5276]
 OTHER_COLOUR = 0xC8CED6
 NORTH_COLOUR = 0xFF00CC
+SPARE_COLOUR = 0x000000
 MACRO_COLOUR = 0x2C3E50
 BLOCK_COLOUR = 0xAFC4DE
 DIE_COLOUR = 0x8A99AA
@@ -218,8 +219,13 @@ def main():
     for (x1, y1, x2, y2), (x, y, _) in design["pins"]:
         pin_shapes.insert(db.Box(x + x1, y + y1, x + x2, y + y2).enlarged(grow, grow))
     north_shapes = layer("above the slices", NORTH_COLOUR) if above else None
+    # spare cells and the revision bits' other ties, drawn a little larger, since each is a few sites wide
+    spares = {name for name in kinds["cell"] if name.startswith(("spare_", "revision_alternate"))}
+    spare_shapes = layer("spare cells", SPARE_COLOUR) if spares else None
     for name, box in kinds["cell"].items():
-        if name in above:
+        if name in spares:
+            spare_shapes.insert(box.enlarged(grow, grow))
+        elif name in above:
             north_shapes.insert(box)
         else:
             group_shapes.get(groups[name], other_shapes).insert(box)
