@@ -9,16 +9,16 @@ instances of one hardened slice ``pa_slice``, built in ASAP7 for 1.0 GHz at
 the slow corner. Its ports and behaviour are specified in *Alioth-PA
 interface*, and its floorplan and clocking in *Alioth-PA plan*.
 
-Release 1.1 adds the FRAME_CYCLES register by a functional ECO on the routed
-top of release 1.0.1, and release 1.1.1 changes that ECO stage alone. Their
-pins, clocks, modes, supplies and views are those of 1.0.1, and the top's
-views are built from the ECO's database.
+Release 2.0 is a full-layer revision. It brings the FRAME_CYCLES register,
+which release 1.1.1 added to the routed top of 1.0.1 by a functional ECO,
+into the RTL, and rebuilds both levels from it. Its pins, clocks, modes,
+supplies and outlines are those of 1.1.1. It adds spare cells at both levels
+and a revision field in the ID register, so that a later change of the metal
+layers alone can fix a small fault of the register file or frame control and
+count the revision (section Spare cells).
 
-The figures below come from the release run of 1.1.1 (*Release 1.1.1*) on
-commit 1b2a32a, unless another run is named. In that run the sign-off command
-with the release bars gave SIGNOFF PASS on the slice and on the ECO's top,
-both shift workloads passed power and static drop, and the project's own
-checks passed on the final layouts.
+The figures below come from the release run of 2.0 (*Release 2.0*), unless
+another run is named.
 
 Views
 =====
@@ -332,11 +332,11 @@ that slice's phase, just ahead of the slice.
    * - chains
      - 4, ``scan_in[j]`` to ``scan_out[j]``
    * - flops a chain, the whole block
-     - 5,510, 5,479, 5,479, 5,475
+     - 5,520, 5,522, 5,522, 5,522
    * - of these, at the top
-     - 2,838, 2,803, 2,803, 2,799 (the ECO's 37 new registers in chain 0)
+     - 2,832, 2,834, 2,834, 2,830, the 87 spare flops among them
    * - of these, in each slice
-     - 668, 669, 669, 669
+     - 672, 672, 672, 673, the 14 spare flops among them
    * - lockup latches
      - 5 a chain, 20 in all
    * - shift clock
@@ -366,6 +366,43 @@ vertex-side outputs follow the scan data, so the chip keeps the memory fabric
 and the shader clusters away from them in test.
 
 
+Spare cells
+===========
+
+Both levels hold groups of spare cells on a grid over their logic area, so
+that a change of the metal layers alone can be built from them. Every input
+of a spare is tied low by its group's tie cell and every output is open. The
+spare flops are scan flops on the core clock tree and in the chains (phase 0
+at the top), so a flop taken into use is clocked and scan-tested without a
+new clock net. Each level's spare report, ``LEVEL.spares.txt`` among the
+hand-off views, lists every spare with its cell, group and place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``pa_slice``
+     - ``alioth_pa``
+   * - groups, cells in a group
+     - 7, 20 and a tie
+     - 29, 27 and a tie
+   * - spare flops, gates
+     - 14, 126
+     - 87, 696
+   * - share of the placed cells, of cell area
+     - 1.34%, 1.08%
+     - 1.53%, 1.25%
+   * - farthest logic cell from a group
+     - 15.3 um (at most 20)
+     - 25.2 um (at most 30)
+
+The ID register reads 0x41504101: bits 31:8 are the block code 0x415041 and
+bits 7:0 the revision, 0x01 in this release. Each revision bit is driven by
+its own tie cell, with a tie cell of the other value fixed beside it
+(``revision_alternate_N``), so the revision is changed in the metal layers
+alone.
+
 Power
 =====
 
@@ -391,23 +428,23 @@ slice pins and 0.3% inside a slice.
      - Shift
    * - power, whole block
      -
-     - 190.1 mW
-     - 105.2 mW
+     - 190.7 mW
+     - 105.4 mW
    * - power, one slice
      -
-     - 37.56 mW
-     - 21.66 mW
+     - 37.63 mW
+     - 21.68 mW
    * - static drop at the top, VDD
      - 2.1%
-     - 1.28%
-     - 0.73%
+     - 1.29%
+     - 0.74%
    * - static drop at the top, VSS
      - 2.1%
-     - 1.40%
+     - 1.41%
      - 0.80%
    * - static drop inside a slice, VDD
      - 0.3%
-     - 0.23%
+     - 0.18%
      - 0.10%
    * - static drop inside a slice, VSS
      - 0.3%
@@ -421,7 +458,7 @@ requirements' fixed figures (3.0 mW for a 64x256, 1.5 mW for a 256x64,
 the top each slice counts at its own sign-off power: the functional run's in
 the functional workload, and in the shift workload the figure of the slice's
 own shift run, which make writes from that run's report before the top's
-(``flow/shift_power.py``), 21.66 mW.
+(``flow/shift_power.py``), 21.68 mW.
 
 
 What was not checked

@@ -9,35 +9,35 @@ a 128-bit AXI4 write master. The block is built in ASAP7 with its core clock at 
 corner (SS, 0.63 V, 100 C), as four copies of one hardened slice (`pa_slice`) under a top
 (`alioth_pa`), and is signed off in three modes: `func`, `shift` and `capture`.
 
-![The routed top: four slices in a row along the north, the band of port buffers above them, and the strip below them with a staging SRAM and a column of two tile-state banks at each end](doc/images/alioth_pa_routed.png)
+![The routed top: four slices in a row along the north, the band of port buffers above them, and the strip below them with a staging SRAM and a column of two tile-state banks at each end, and the spare groups on a grid over the strip](doc/images/alioth_pa_routed.png)
 
-The picture is the ECO's routed top of the release run of 1.1.1, cells and macros without wires, drawn by
-`flow/picture.py`, and the drop maps are drawn by `flow/ir_picture.py` from that run's IR checks; the slice's is
+The picture is the routed top of 2.0 as `make` built it in the working tree on 6fbb7d6, cells and
+macros without wires and the spare groups in black, drawn by `flow/picture.py`; the slice's is
 `doc/images/pa_slice_routed.png`. The static drop maps of the top in the functional and shift
 workloads, each rail at the scale of the top's 2.1% share, are `doc/images/alioth_pa_ir_func.png`
-and `doc/images/alioth_pa_ir_shift.png`; a slice is one node of that analysis, so its footprint
-shows one figure.
+and `doc/images/alioth_pa_ir_shift.png`, drawn by `flow/ir_picture.py` from the IR checks of the
+recording run and of the shift run on the same layout; a slice is one node of that analysis, so its
+footprint shows one figure.
 
 ## Status
 
-**Release 1.1.1 (commit 1b2a32a) is signed off at both levels.** Its top is the released top of
-1.0.1 with the FRAME_CYCLES register (0x40) brought in by a functional ECO on the routed database.
-In its release run, from a fresh clone with an empty `build/`, the sign-off command gives SIGNOFF PASS
-with the release bars on `pa_slice` (29 checks passed) and on the ECO's configuration
-(`signoff/alioth_pa_eco.toml`: 31 checks passed, its frozen table, its six goals and its 32 recorded
-figures among them, with equivalence against the patched RTL, timing in every mode and corner,
-electrical, DRC and LVS). Both shift workloads pass power and static drop, and the project's own
-checks pass on the ECO database: the shift simulation of the routed netlists through every chain with
-the staggered phases, the four-state reset of the RTL and netlist, flat timing with the slices in
-every mode and corner, clock insertion, skew and phase separation, chain balance, SLVT share, and the
-floorplan and scan target checks. The views build and read back. `signoff/pending` is empty.
+**Release 2.0 (commit 448d744) is built and passes its first full sign-off runs, and its release run
+is under way.** 2.0 is the next full-layer revision: both levels rebuilt from the RTL with FRAME_CYCLES
+in it, spare cells at both levels and a revision field in the ID register that a change of the metal
+layers alone can set (section Release 2.0). On the layouts that `make` built in the working tree on
+6fbb7d6, whose flow 448d744 keeps, the sign-off command gives SIGNOFF PASS on `pa_slice` (28 checks
+passed) and on the base top `alioth_pa` (29 checks passed, the slice's level check among them), both
+run with `--record` as the first runs of this configuration, so that a release run can compare with
+them. Both shift workloads pass power and static drop, and every project check passes on the final
+layouts: the shift simulation through every chain with the staggered phases, the four-state reset,
+flat timing with the slices in every mode and corner, clock insertion, skew and phase separation,
+chain balance, SLVT share, the floorplan and scan targets, and the spares. The slice's hand-off views
+build. The release run (`make signoff THREADS=8 SIGNOFF_OPTIONS=--release` from a fresh clone of
+448d744 with an empty `build/`, then `make handoff` and `make check-views`) has not finished, so 2.0 is
+not yet signed off with the release bars, and `v2.0` is not tagged. `signoff/pending` is empty.
 
-Release 1.1 (8f9bfc3) stays not signed off: there the new registers' scan-enable pins exceeded the
-slew limit and the ECO rerouted 1,386 nets against its goal of at most 1,200. Release 1.1.1 gives
-the new registers scan-enable buffers of their own, repairs slew and load after the route (c5889a0),
-and, while the touched nets are routed, frees only the released wires whose M1, V1 or M2 shapes
-overlap a new cell (1b2a32a), which brings the rerouted nets to 1,182. The commits after 1b2a32a
-change documents and run records alone.
+Release 1.1.1 (1b2a32a) stays signed off at both levels, its top being the ECO's database on the
+released layout of 1.0.1.
 
 What was not checked, and the figures that are estimates, are listed under *Not checked* below.
 
@@ -49,116 +49,118 @@ What was not checked, and the figures that are estimates, are listed under *Not 
 | `v1.0.1` | 8960c42 | yes, both levels | a backlog case and a turn check in the top's bench, and the proofs |
 | `v1.1` | 8f9bfc3 | no: slew at the new scan enables, one ECO goal | FRAME_CYCLES by a functional ECO, views and their check in every mode |
 | `v1.1.1` | 1b2a32a | yes, both levels (the slice and the ECO's top) | scan-enable buffers of the ECO's registers, slew repair after its route, and released wires freed only over new cells |
+| `v2.0` (not yet tagged) | 448d744 | not yet: release run under way | full-layer revision: FRAME_CYCLES in the RTL, spare cells at both levels, a revision field that metal alone can change |
 
 A clone of the repository may not carry the tags, so each release is named by its commit as well.
 Each tag names the commit of its release run; the commits after it hold the release's record and
 documents.
 
-## Release 1.1.1
+## Release 2.0
 
-Release 1.1.1 changes the ECO stage of 1.1 alone (`flow/functional_eco.tcl`); the frozen RTL, the
-patch in `eco/`, the slice and the released top are as in 1.1. The new registers' scan enables are
-driven by buffers placed beside them, so the released scan-enable nets keep their loads, and slew and
-load are repaired after the route on the touched nets. While the touched nets are routed, a released
-wire gives way only where its M1, V1 or M2 shapes overlap a new cell: 311 wires are freed (1,075 at c5889a0, which freed every wire whose first or
-last corner fell in a 1 um tile that a new cell touched), the router moves 200 of them, and
-the ECO reroutes 1,182 nets against its goal of at most 1,200 (*Functional ECO, FRAME_CYCLES*,
-section Wires that give way). It adds 411 cells and removes 181, and moves or resizes none.
+Release 2.0 is the next full-layer revision of the block, rebuilt from the RTL at both levels. Its
+outlines, pins, port band, clocks and modes are those of 1.1.1. It changes three things.
 
-The figures of this note come from the release run, *Release 1.1.1* among the run records, on
-commit 1b2a32a: a fresh clone with an empty `build/`, where `make signoff THREADS=8
-SIGNOFF_OPTIONS=--release` rebuilt both levels from the RTL to GDS, signed off the slice and the
-ECO's configuration, both with the release bars (the ECO's against the record that the run of 1.1
-wrote), applied the ECO, signed off both shift workloads, and ran the project's own checks on the
-slice's and the ECO's final layouts; `make handoff` and `make check-views` followed in the same
-clone. The ECO database of that run is the same, byte for byte, as the one built in the working tree
-on that commit. The run did not repeat the sign-off of the unchanged released top, which stays as
-`make signoff-full-alioth_pa signoff-shift-alioth_pa` and the `alioth_pa-CHECK` targets, last run in
-*Release, third run*. `make signoff` took 3 hours 17 minutes on 8 threads, and `make handoff` and
-`make check-views` took 8 minutes together.
+- The FRAME_CYCLES change that 1.1.1 brought in by a functional ECO is now part of the RTL, bench and
+  model. The RTL differs from 1.1.1's RTL with that ECO's patch applied only by the revision field
+  below (`rtl/common/pa_revision_bit.sv` and the ID read in `rtl/top/pa_register_file.sv`).
+- The ID register (0x00) holds the block code 0x415041 in bits 31:8 and the revision in bits 7:0,
+  0x01 in this release, so it still reads 0x41504101. Each revision bit is driven by its own tie
+  cell, kept through synthesis, repair and placement, and the flow fixes a tie cell of the other
+  value beside it, so that a change of the metal layers alone can set another revision.
+- Spare cells stand at both levels for a later metal-only change (*Alioth-PA plan*, section Spare
+  cells; run record *Spare cells, first design*). The flow inserts them after global placement, so
+  the synthesized cell counts stay those of the function.
 
-## Release 1.1
+| Spares | `pa_slice` | `alioth_pa` |
+| --- | --- | --- |
+| groups, cells a group | 7, 20 and a tie cell | 29, 27 and a tie cell |
+| mix of a group | 2 `SDFHx1`, 3 `INVx1`, 3 `AO32x1`, 2 `OA332x1`, 2 `AO21x1`, one each of `FAx1`, `NOR2x1`, `NAND2x1`, `AND2x2`, `OR2x2`, `OA22x2`, `XOR2x2`, `OAI21x1` | 3 `SDFHx1`, 4 `OA332x1`, 4 `INVx1`, 3 `AO32x1`, 2 `AO21x1`, one each of `OA22x2`, `OR2x2`, `OA211x2`, `NAND2x1`, `NOR2x1`, `AND2x2`, `AND3x1`, `OAI21x1`, `OA331x1`, `OR3x1`, `OR4x1` |
+| spares in all, spare flops | 140 and 7 ties, 14 | 783 and 29 ties, 87 |
+| grid pitch; farthest logic cell from a group (limit) | 20 um; 15.3 um (20 um) | 36 um; 25.2 um (30 um) |
+| placed cells with and without the spares | 10,933 and 10,786 | 53,062 and 52,250 |
+| spares' share of placed cells, of cell area | 1.34%, 1.08% | 1.53%, 1.25% |
+| near the register file | | groups 0 and 1, 7.0 and 24.7 um from its cells: 6 flops and 48 gates |
+| utilization at the floorplan, without and with the spares | 51.58%, 52.31% (band 50 to 54%) | |
 
-The RTL of 1.0.1 is frozen, and `make` still rebuilds the released databases from it. FRAME_CYCLES
-counts the core clock cycles in which STATUS.BUSY is 1 in a frame (*Alioth-PA interface*, section
-Frame cycles). The change is a patch of a copy of the RTL, bench and model (`eco/`), and a scripted
-stage on the released top's routed database (`make functional-eco`): it brings in the 37 new
-registers and the cones of the 32 changed ones from the patched netlist, places them with every
-released cell locked, joins them to two leaves of the core clock tree and to chain 0 on phase 0,
-repairs and reroutes the touched nets alone, and fills the gaps again. No port, slice, memory or
-clock changes. The run record is *Functional ECO, FRAME_CYCLES*; it added 409 cells and removed
-181, moved none, and left the flow's timing where it was.
+The top's mix follows the 363 gates of the 1.1.1 ECO, by cell, and the slice's the logic of its
+netlist. Every spare input is tied low by its group's tie cell and every output is open; repair,
+resizing, buffering and fill leave them alone. Spare flops are sinks of the core clock tree from the
+start and stand in the level's chains (phase 0 at the top) with their data input tied. `make
+LEVEL-spares` checks them on the final DEF and writes the spare report (`build/LEVEL/reports/spares.txt`,
+handed off as `LEVEL.spares.txt`); `make spare-cases` shows the check failing on a layout with each
+fault.
 
-Other changes since 1.0.1: the view check compares the top's Liberty views with flat timing in
-shift and capture as well as func, and the hand-off holds a view of each test mode; the top's shift
-workload takes each slice's shift power from the slice's own run (`flow/shift_power.py`); CI runs its
-groups in three makes side by side.
-
-The figures of this note come from the release run, *Release 1.1* among the run records, on commit
-8f9bfc3: a fresh clone with an empty `build/`, where `make signoff THREADS=8 SIGNOFF_OPTIONS=--release
-ECO_SIGNOFF_OPTIONS=--record` rebuilt both levels from the RTL to GDS, signed off the slice with the
-release bars, applied the ECO, signed off the ECO's configuration and its shift workload, and ran the
-project's own checks on the slice's and the ECO's final layouts; `make handoff` and `make check-views`
-followed in the same clone. The ECO's configuration had no recorded figures, and a release run
-compares with the record, so its full run there was its first, recording run (`--record`); the
-record it wrote is `runs/signoff.csv`. The run did not repeat the sign-off of the unchanged released
-top, which stays as `make signoff-full-alioth_pa signoff-shift-alioth_pa` and the `alioth_pa-CHECK`
-targets, last run in *Release, third run*. `make signoff` took 2 hours 37 minutes on 8 threads, 98 minutes of it the ECO's sign-off, and `make handoff` and `make check-views` took 5 minutes together. The commits after 8f9bfc3 change documents,
-run records, `tools/README.rst` and the packages that CI installs, and c5889a0 and 1b2a32a the ECO stage (*Release 1.1.1*).
+The FRAME_CYCLES ECO's patches, configuration and make targets have left the build. Its cone planner
+(`flow/eco_cones.py`) and stage (`flow/functional_eco.tcl`, settings in `flow/functional_eco.mk`) stay
+in `flow/` as the project's ECO tools and run on no database at present. Release 1.1.1 is rebuilt
+from its own commit: `git checkout 1b2a32a` and `make signoff THREADS=8 SIGNOFF_OPTIONS=--release`
+there rebuild the released top of 1.0.1, apply the ECO and sign both off.
 
 ## Targets and results
 
-Figures come from the release run of 1.1.1 on commit 1b2a32a unless another run is named. The top's
-figures are those of the ECO database, which the run built from the released top; the slice's are
-unchanged from 1.0.1. Run records are in `runs/`, `runs/runs.rst` is the run table, and
-`runs/signoff.csv` holds the recorded sign-off figures.
+Figures come from the first full sign-off runs and the project's checks on the layouts that `make` built in the working tree on 6fbb7d6 (the flow of 448d744), unless another run is named. Run records are in `runs/`, `runs/runs.rst` is the run table, and
+`runs/signoff.csv` holds the recorded sign-off figures. The last column of the margins table below gives
+release 1.1.1's figure where 2.0 moved from it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed | release run |
-| sign-off, top after the ECO | SIGNOFF PASS | SIGNOFF PASS with the release bars, 31 checks passed, goals 6 of 6, record 32 of 32 | release run |
-| ECO frozen table: ports, pins, pin order, outline, placement, clock tree | unchanged but the listed cells | passes: 411 cells added, 181 removed, none moved or resized | sign-off frozen and goals |
-| ECO goals: cells added, moved, resized; nets rerouted | 600, 0, 0; 1,200 | 411, 0, 0; 1,182 | sign-off goals |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (the recording run) | sign-off |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the recording run), the slice's level check among them | sign-off |
 | primitives per 1,000 cycles, workload | at least 1000 | 1002 | top bench `+test=workload` under sign-off |
 | index to primitive latency | at most 10 cycles | 9 | slice bench under sign-off |
-| slice setup at SS; hold at SS, TT, FF, every mode | at least 0 | +31.9 ps; +27.6, +17.7, +7.5 ps | sign-off slack |
-| top setup in func at SS; hold at SS, TT, FF | at least 0 | +18.2 ps; +21.9, +15.4, +7.2 ps | sign-off slack |
-| top setup in shift and capture at SS; hold | at least 0 | +1,340 ps; +21.9, +15.4, +7.2 ps | sign-off slack |
+| slice setup at SS; hold at SS, TT, FF, every mode | at least 0 | +16.5 ps (+46.5 ps in shift and capture); +5.2, +8.7, +7.1 ps | sign-off slack |
+| top setup in func at SS; hold at SS, TT, FF | at least 0 | +15.0 ps; +24.2, +15.1, +7.0 ps | sign-off slack |
+| top setup in shift and capture at SS; hold | at least 0 | +1,398.7 ps; +24.2, +15.1, +7.0 ps | sign-off slack |
 | slew, capacitance and fanout | within the limits | passes at both levels | sign-off electrical |
-| flat timing of the top with the slices' netlists, every mode and corner | at least 0 | setup +6.2 ps in func at SS, +1,344 ps in shift; hold +22.6, +16.1, +6.5 ps at SS, TT, FF in func, +5.5 ps at FF in shift and capture | `make eco-flat` |
+| flat timing of the top with the slices' netlists, every mode and corner | at least 0 | setup +4.4 ps in func at SS, +1,406.0 ps in shift; hold +25.1, +15.4, +6.3 ps at SS, TT, FF in func, +4.6 ps at FF in shift and capture | `make alioth_pa-flat` |
 | routing markers, DRC, LVS | 0, 0, passes | 0, 0 and passes at both levels | sign-off routing, drc, lvs |
-| equivalence with the synthesized patched RTL | passes | passes | sign-off equiv |
-| core clock insertion from the block pin | at most 600 ps | 507 ps at SS, 311 ps at FF | `make eco-clocks` |
-| core clock insertion inside a slice | at most 350 ps | 166 to 230 ps at SS, 85 to 127 ps at FF | `make pa_slice-clocks` |
-| clock skew within a level, at SS and FF | at most 80 ps | top 75 and 55 ps (58 and 52 over flops and latches alone); slice 64 and 42 ps | `make eco-clocks`, `make pa_slice-clocks` |
-| clock skew across the block, at SS and FF | at most 100 ps | 84 and 71 ps | `make eco-clocks` |
-| shift clock insertion from `test_clk`, at SS and FF | at most 710 ps | 643 and 380 ps | the same |
-| separation of shift phases, at SS and FF | at least 2 ns | 2.394 and 2.425 ns | the same |
-| SLVT share | at most 28% | slice 9.5%, top 6.8% | `make pa_slice-vt`, `make eco-vt` |
-| scan chain balance | within 10% of the mean | slice 668 to 669 flops, 0.1%; top 2,799 to 2,838 flops, 1.0% | `make pa_slice-chains`, `make eco-chains` |
-| scan shift simulation of the final netlists | every chain flushed | passes: slice chains 668 to 669 flops, block chains 5,475 to 5,510 flops through the top, the slices and 20 lockup latches | `make pa_slice-scan`, `make eco-scan` |
-| four-state reset, no unknown control output | passes | passes at both levels, RTL and synthesized netlist, the top's patched | `make pa_slice-reset`, `make eco-reset` |
-| scan enable tree | at most 24 loads a net | 24 at most at both levels, on the final DEFs | `make pa_slice-targets`, `make eco-targets` |
-| slice utilization at the floorplan | 52% (the project's check allows 2 points either way) | 51.6% (the gaps between macro rows counted as free area; 52.4% without them) | `make pa_slice-targets`; *Slice floorplan, third run* |
-| channels between slices | at most 12 um | 10.37 um | `make eco-targets` |
+| equivalence with the RTL, spares in the netlist | passes | passes at both levels (sign-off equiv and rtl, and `make equivalence-pa_slice` on the placed slice) | sign-off equiv, rtl |
+| core clock insertion from the block pin | at most 600 ps | 504 ps at SS, 305 ps at FF | `make alioth_pa-clocks` |
+| core clock insertion inside a slice | at most 350 ps | 168 to 226 ps at SS, 85 to 124 ps at FF | `make pa_slice-clocks` |
+| clock skew within a level, at SS and FF | at most 80 ps | top 61 and 47 ps (58 and 47 over flops and latches alone); slice 59 and 39 ps | `make alioth_pa-clocks`, `make pa_slice-clocks` |
+| clock skew across the block, at SS and FF | at most 100 ps | 75 and 71 ps | `make alioth_pa-clocks` |
+| shift clock insertion from `test_clk`, at SS and FF | at most 710 ps | 640 and 370 ps | the same |
+| separation of shift phases, at SS and FF | at least 2 ns | 2.413 and 2.434 ns | the same |
+| SLVT share | at most 28% | slice 8.0%, top 9.5% | `make pa_slice-vt`, `make alioth_pa-vt` |
+| scan chain balance | within 10% of the mean | slice 672 to 673 flops, 0.1%; top 2,830 to 2,834 flops, 0.1% | `make pa_slice-chains`, `make alioth_pa-chains` |
+| scan shift simulation of the final netlists | every chain flushed | passes: slice chains 672 to 673 flops, block chains 5,520 to 5,522 flops through the top, the slices and 20 lockup latches, spare flops among them | `make pa_slice-scan`, `make alioth_pa-scan` |
+| four-state reset, no unknown control output | passes | passes at both levels, RTL and synthesized netlist | `make pa_slice-reset`, `make alioth_pa-reset` |
+| scan enable tree | at most 24 loads a net | 24 at most at both levels, on the final DEFs | `make pa_slice-targets`, `make alioth_pa-targets` |
+| spares: inputs tied, outputs open, flops on the core tree and the chains, groups whole, logic within reach | passes | passes at both levels: farthest logic cell 15.3 um (slice, limit 20) and 25.2 um (top, limit 30) | `make pa_slice-spares`, `make alioth_pa-spares` |
+| spare check on a layout with each fault | fails each | 20 of 20 cases as expected | `make spare-cases` |
+| slice utilization at the floorplan | 52% (the project's check allows 2 points either way) | 51.58% without the spares, 52.31% with them | `make pa_slice-targets` |
+| channels between slices | at most 12 um | 10.37 um | `make alioth_pa-targets` |
 | die area (outline goals) | slice at most 12,300 um2, top at most 93,000 um2 | 12,002 um2 (84.672 x 141.75 um) and 91,558 um2 (380.16 x 240.84 um) | sign-off goals |
-| static IR drop, functional workload | slice 0.3%, top 2.1% | slice 0.23% VDD, 0.19% VSS; top 1.40% at most (VSS) | sign-off ir |
-| static IR drop, shift workload | slice 0.3%, top 2.1% | slice 0.10% VDD, 0.10% VSS; top 0.80% at most | `signoff/pa_slice_shift.toml`, `signoff/alioth_pa_eco_shift.toml`, power and ir |
-| power, functional and shift workload | | slice 37.56 and 21.66 mW; top 190.1 and 105.2 mW, each slice counted at its own figure of the workload (the shift figure written from the slice's run) | sign-off power |
-| line and branch coverage | at least 90% | slice 100 and 100%, top 99.9 and 99.5% (patched RTL) | sign-off coverage |
-| mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 93.3 and 85.0% (patched RTL) | sign-off mutants |
+| static IR drop, functional workload, VDD and VSS | slice 0.3%, top 2.1% | slice 0.18%, 0.19%; top 1.29%, 1.41% | sign-off ir |
+| static IR drop, shift workload, VDD and VSS | slice 0.3%, top 2.1% | slice 0.10%, 0.10%; top 0.74%, 0.80% | `signoff/pa_slice_shift.toml`, `signoff/alioth_pa_shift.toml`, power and ir |
+| power, functional and shift workload | | slice 37.63 and 21.68 mW; top 190.7 and 105.4 mW, each slice counted at its own figure of the workload | sign-off power |
+| line and branch coverage | at least 90% | slice 100 and 100%, top 99.9 and 99.5% | sign-off coverage |
+| mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 93.3 and 85.0% | sign-off mutants |
 | FRAME_CYCLES never wraps | proved | proved by induction, its control refuted | `make proofs` |
-| placed cells | about 110,000 | 51,702 at the top and 10,824 in each slice, 94,998 in all | sign-off placement |
-| CI time | about 20 minutes | 944 s on 1b2a32a alone, 999 s beside the release run | `.ci/run` in a fresh clone with an empty HOME |
+| placed cells | about 110,000 | 96,794 in all with the spares (53,062 at the top and 10,933 in each slice), 95,394 without them (52,250 and 10,786) | sign-off placement, `make LEVEL-spares` |
+| CI time | about 20 minutes | 1,222 s on 448d744 beside the release run's first 20 minutes; 1,255 s on 6fbb7d6 beside the top's sign-off | `.ci/run` in a fresh clone with an empty HOME |
 
-Other throughput figures of the top bench on the patched RTL: strips 814, a mesh on about two tiles a
-primitive 953, a mesh with a quarter culled 800, and fresh tiles 421 primitives per 1,000 cycles. The strip is bounded
+Margins against release 1.1.1, whose top was the ECO's database on the released layout of 1.0.1:
+
+| Figure | 2.0 | 1.1.1 | Why it moved |
+| --- | --- | --- | --- |
+| top setup in func at SS | +15.0 ps | +18.2 ps | the rebuilt top places the binner's setup stage apart from 1.0.1's; its worst path is still `vector_offset_x` to `start_edge` |
+| top hold at FF | +7.0 ps | +7.2 ps | |
+| flat setup in func at SS | +4.4 ps | +6.2 ps | the same binner path, timed flat |
+| top skew within the level at SS | 61 ps | 75 ps | the macro groups' taps are chosen from twenty tries (*Spare cells, first design*) |
+| skew across the block at SS | 75 ps | 84 ps | the same |
+| top static drop in func, VDD and VSS | 1.29%, 1.41% | 1.28%, 1.40% | within 0.01 points; the workload's power is 190.7 mW against 190.1 |
+| slice setup at SS | +16.5 ps | +31.9 ps | the worst path is now the input `idx_data[22]` through two hold delay cells, against the port budgets' reference register |
+| slice hold at SS | +5.2 ps | +27.6 ps | the configuration register `front_ccw` hangs on a leaf 44 ps behind the port budgets' reference register, so its input's hold margin is smaller; at FF the slice holds +7.1 ps against +7.5 |
+
+Other throughput figures of the top bench: strips 814, a mesh on about two tiles a primitive 953, a
+mesh with a quarter culled 800, and fresh tiles 421 primitives per 1,000 cycles. The strip is bounded
 by its one index word per vertex, and the fresh-tile frames by the output bandwidth of primitives that
 share no vertex.
 
-The slice's utilization of 51.6% is the best of three floorplans (*Slice floorplan, third run*): its
-six SRAMs fix the outline's height, and the channel between the macro columns cannot narrow below the
-width that tapped rows and the macros' pin access need.
+The slice's utilization is the best of three floorplans (*Slice floorplan, third run*): its six SRAMs
+fix the outline's height, and the channel between the macro columns cannot narrow below the width
+that tapped rows and the macros' pin access need.
 
 ## Not checked
 
@@ -167,17 +169,19 @@ width that tapped rows and the macros' pin access need.
   every power and drop figure is an estimate. The GDS holds them as black boxes, so DRC and LVS do not
   see inside them.
 - Dynamic IR drop and electromigration were not analysed; the kit gives no current limits.
-- The ECO's goal on rerouted nets (at most 1,200) is met with 18 nets to spare (1,182): sign-off
-  counts the removed cones' nets, the new ones, the reconnected ones and the released wires that give
-  way over the new cells, so a change to the cones or to the placement can bring it back over. The
-  stage's changes brought it from 1,679 in its first run to 1,182 (*Functional ECO, FRAME_CYCLES*).
-- The static drop of the ECO's top is given as its largest rail figure, which the record of the
-  release run of 1.1.1 kept, and not each rail's.
+- No change was built from the spares. Whether a given change routes in the metal layers alone, and its
+  timing, are left to the metal-only ECO. The spare report lists the spares of the final layouts, and
+  the check holds each group to the mix and the logic area to the reach, but not the room for wires
+  around a group.
+- The spare check and the insertion take the band above the slices, the channels between the slices
+  and the top's channels beside its macros (points whose distances to the two nearest macros or slices
+  add up to 20 um at most) as outside the logic area; their 3,084 cells at the top (port buffers, the
+  handshake registers, clock and reset buffers) are up to 180 um from a group.
 - FRAME_CYCLES saturates only after 2^32 busy cycles, which no simulation reaches: saturation and the
-  carry into the count's top byte rest on the proof of `make proofs`. The mutant draw of the patched
-  RTL did not fall in the new logic, so four faults of the count, each seen to fail the bench, stand
-  in for it. A read in the first access after `reg_rst_n` ends is checked within a window, not
-  exactly.
+  carry into the count's top byte rest on the proof of `make proofs`. The mutant draw did not fall in
+  the FRAME_CYCLES logic, and four faults of the count, each seen to fail the bench when the change was
+  an ECO, stand in for it. A read in the first access after `reg_rst_n` ends is checked within a window,
+  not exactly.
 - The shift and capture views relate every arc to `test_clk`, since a Liberty view cannot hold the
   shift-clock divider; the view check compares their arcs with flat timing, not each phase's budget
   (*Alioth-PA integration notes*, section Views).
@@ -198,24 +202,21 @@ width that tapped rows and the macros' pin access need.
     clears by the second cycle of any reset, and every reset lasts at least four;
   - `rtl/top/pa_tile_write_buffer.sv:181`, the port pick's condition stuck at 0 (entry 9 written back
     by port 0 only in the second pass): the order of write-backs is not visible at the ports.
-- CI was timed at 999 s on 1b2a32a, beside the start of the release run of 1.1.1, and at 944 s on
-  the same commit alone on the machine that replaced that one. The released top's source groups stay
-  in CI; the ECO's coverage and mutants run in its full sign-off (`make signoff`).
+- `runs/signoff.csv` keeps the rows of the ECO's configuration of 1.1.1 (`alioth_pa_eco`), which no
+  configuration of this release reads.
 
 ## Using the repository
 
 | Command | What it does |
 | --- | --- |
-| `make ci` (what `bash .ci/run` calls) | the test command, in three makes side by side: sign-off of the sources at both levels (lock, design, bench, coverage, mutants) and of the top's patched copy (lock, design, bench), synthesis, the slice's layout through detailed placement, its equivalence with the RTL, early sign-off of both levels, the floorplan and scan target check and the proofs |
-| `make signoff` | both levels rebuilt to GDS and the top's ECO applied, the sign-off command in full on the slice and on the ECO and on their shift workloads for power and drop, then the project's own checks on the slice's and the ECO's final layouts; every step runs and a line each reports it. `SIGNOFF_OPTIONS=--release` applies the release bars, `--record` renews `runs/signoff.csv`, and `ECO_SIGNOFF_OPTIONS` sets the ECO's apart |
-| `make functional-eco`, `eco-gds`, `eco-views` | the top's ECO on its released routed database (`eco/`, `flow/eco_cones.py`, `flow/functional_eco.tcl`), its GDS and views |
-| `make eco-scan`, `eco-reset`, `eco-clocks`, `eco-chains`, `eco-vt`, `eco-targets`, `eco-flat` | the project's own checks on the ECO database |
-| `make signoff-full-alioth_pa`, `signoff-shift-alioth_pa` | the released top's sign-off, which `make signoff` leaves out |
-| `make handoff`, `make check-views` | the hand-off views of the slice and of the ECO's top, and their read-back in fresh timing sessions, the top's views held against flat timing in every mode |
+| `make ci` (what `bash .ci/run` calls) | the test command, in two makes side by side: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), synthesis, the slice's layout through detailed placement, its equivalence with the RTL, early sign-off of both levels, the floorplan and scan target check, the spare check's cases and the proofs |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command in full on both and on their shift workloads for power and drop, then the project's own checks on both final layouts; every step runs and a line each reports it. `SIGNOFF_OPTIONS=--release` applies the release bars, `--record` renews `runs/signoff.csv` |
+| `make handoff`, `make check-views` | the hand-off views and spare report of both levels, and their read-back in fresh timing sessions, the top's views held against flat timing in every mode |
 | `make synth` | synthesis of both levels |
 | `make pa_slice-final pa_slice-gds pa_slice-views` | the slice's routed database, GDS and views |
 | `make alioth_pa-final alioth_pa-gds` | the top's routed database and GDS, on the slice's views |
-| `make LEVEL-scan`, `LEVEL-reset`, `LEVEL-clocks`, `LEVEL-chains`, `LEVEL-vt`, `LEVEL-targets`, `alioth_pa-flat` | the project's own checks |
+| `make LEVEL-scan`, `LEVEL-reset`, `LEVEL-clocks`, `LEVEL-chains`, `LEVEL-vt`, `LEVEL-targets`, `LEVEL-spares`, `alioth_pa-flat` | the project's own checks; `LEVEL-spares` writes the spare report |
+| `make spare-cases` | the spare check on its hand-written cases, each fault seen to fail |
 | `make LEVEL-routed_picture` | the layout picture of a routed level |
 | `make proofs` | the proofs behind the reading of the bench's surviving mutants (`tests/proofs`) |
 
@@ -230,10 +231,9 @@ tools, their versions and the step that each runs are listed in `tools/README.rs
 | `rtl/` | SystemVerilog: `common/` wrappers, `slice/`, `top/` |
 | `models/` | behavioural models of the three SRAM macros |
 | `model/` | bit-accurate reference model and the case generator |
-| `tb/`, `tests/` | testbenches, generated cases, scan shift and reset checks, proofs |
+| `tb/`, `tests/` | testbenches, generated cases, the spare check's cases, scan shift and reset checks, proofs |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, repair, hand-off, picture and check scripts |
+| `flow/` | floorplan, power grid, placement, spares, scan, clock tree, routing, repair, hand-off, picture and check scripts, and the functional ECO's planner and stage |
 | `tools/` | make include, synthesis script, equivalence job, the tool versions and steps |
-| `eco/` | the patches of the RTL, bench and model that the top's ECO applies to a copy |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending items, design descriptions |
 | `runs/` | run table, run records and recorded sign-off figures |
