@@ -63,15 +63,15 @@ pa_slice,bench_clipping_latency_max_cycles,9
 pa_slice,bench_latency_max_cycles,9
 pa_slice,bench_shift_end_ns,32100
 pa_slice,bench_shift_start_ns,8100
-pa_slice,cell_area_um2,1748.33
+pa_slice,cell_area_um2,1772.51
 pa_slice,core_area_um2,1997.84
 pa_slice,die_area_um2,12002.3
 pa_slice,excepted_endpoints,0
 pa_slice,exceptions,6
-pa_slice,hold_slack_ns,0.006628
+pa_slice,hold_slack_ns,0.005213
 pa_slice,period_ns,1
-pa_slice,power_mw,37.5484
-pa_slice,setup_slack_ns,0.022221
+pa_slice,power_mw,37.6273
+pa_slice,setup_slack_ns,0.016532
 pa_slice,synth_cells,7950
-pa_slice,timed_endpoints,20352
-pa_slice,wire_length_um,120406
+pa_slice,timed_endpoints,20394
+pa_slice,wire_length_um,123833
