@@ -357,3 +357,84 @@ packed and the M9 mesh was halved. That read gave rows R4-1 to R4-7.
      - None. The six tracks are the gap between macro rows, not the pin
        pitch, and the routed slice reaches every pin with no violation.
      - the router's check on the final slice
+
+
+Spare cells and the revision field
+==================================
+
+The spare cells and the ID register's revision field of release 2.0 were
+checked in the same way, against the requirements and the changed plan alone,
+which gave rows R5-1 to R5-7. The points found sound were the top's mix
+against a change of 40 gates in the proportions of the 1.1.1 ECO, the reach
+of a grid square's corner (25.5 um at the top, 14.9 um in the slice), a spare
+flop's behaviour in every mode, the tie cells against the slew and
+capacitance limits, and the timing of a ten-level cone of LVT spares across
+three 30 um hops (about 550 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R5-1
+     - Against the plan's estimated cell counts (24,000 in the slice), 140
+       spares are 0.6% of the slice, and the plan gave no measured share.
+     - medium
+     - None in the design. The built slice places 10,933 cells and the top
+       53,062, so the spares are 1.34% and 1.53% of them. The plan now
+       gives the measured counts and shares.
+     - ``make LEVEL-spares``
+   * - R5-2
+     - A revision bit could be lost: synthesis could fold a tie's constant
+       into the read logic, and a tie repair could copy a tie to each load
+       and delete the original, so that moving the net would change nothing.
+     - medium
+     - Synthesis keeps each revision tie and its net (dont-touch), the flow
+       runs no tie repair and marks the ties, their nets and the partners
+       dont-touch, and the bench reads the ID. The spare check does not yet
+       look at the pairs, which is listed as open in the README.
+     - the bench's ID reads, ``make LEVEL-spares`` for the spares alone
+   * - R5-3
+     - A top group's tie cell drives 96 inputs and a slice group's 62,
+       against the 24 that the plan allows a scan enable net, and
+       dont-touch keeps repair off them.
+     - low
+     - None. The scan enable limit is the project's own for that tree; the
+       kit's tie cells carry no timing arcs, fanout or capacitance limit,
+       and sign-off's electrical check passes on both levels.
+     - sign-off electrical
+   * - R5-4
+     - The band's port buffers, the handshake registers and the cells in
+       the channels can never lie within reach of a group.
+     - low
+     - The plan and the check name these regions as outside the logic area,
+       and the check gives their count and distance apart.
+     - ``make alioth_pa-spares``
+   * - R5-5
+     - A top group is 13.4 um of one row, so its far cell can stand 32 um
+       from a square's corner.
+     - low
+     - The reach is measured centre to centre, from each logic cell to the
+       group's centre, as the plan says; groups are laid in rows of at most
+       8 um round their centre.
+     - ``make LEVEL-spares``
+   * - R5-6
+     - "The core clock's root" could be read as ``clk`` ahead of the
+       multiplexers, which would give the spares ``clk`` in shift.
+     - low
+     - The plan now names the core clock multiplexer's output at the top
+       and ``clk`` in the slice.
+     - ``make alioth_pa-scan`` on phase 0
+   * - R5-7
+     - The plan gave neither the reach of dont-touch nor how equivalence
+       treats the spare flops.
+     - low
+     - Dont-touch covers the spare instances and their tie nets alone, so
+       hold repair may buffer the chain hops. Equivalence compares in the
+       functional mode, where a spare flop loads its tied data input and
+       feeds no compared point.
+     - sign-off equiv and rtl, ``make equivalence-pa_slice``

@@ -693,13 +693,17 @@ They are not in the RTL, so the synthesized cell counts stay those of the
 function. The flow inserts them after global placement in groups of one fixed
 mix per level, each group with a tie cell (``TIELOx1``) that holds every input
 of its cells low. Outputs stay open. Each group's spare flops take their clock
-from the core clock's root before the tree is built, so that they are sinks of
-the core tree from the start, and are stitched into the level's chains like
-any other core-clock flop (phase 0 at the top). Their data inputs are tied and
-their scan enables join the enable tree. Spares and their ties are marked
+from the core clock's root before the tree is built (the output of
+``u_core_clock_mux`` at the top, which carries ``shift_clk0`` in shift, and
+``clk`` in the slice), so that they are sinks of the core tree from the start,
+and are stitched into the level's chains like any other core-clock flop
+(phase 0 at the top). Their data inputs are tied and their scan enables join
+the enable tree. The spare instances and their tie nets are marked
 dont-touch, so no repair, resizing or buffering changes them, and fill passes
-around them. The flops are freed only while the chains are stitched and the
-tree is built, which connect them.
+around them; the chain hops into and out of a spare flop may still take hold
+buffers. The flops are freed only while the chains are stitched and the tree
+is built, which connect them. In equivalence, which compares the functional
+mode, a spare flop loads its tied data input and feeds no compared point.
 
 The groups stand on a grid over the logic area, one group in each square that
 is at least a quarter logic area, at the point of that area nearest the
@@ -730,6 +734,9 @@ channel between the macro columns.
    * - groups
      - 7
      - 29
+   * - placed cells with the spares, spares' share
+     - 10,933, 1.34%
+     - 53,062, 1.53%
 
 The top's mix follows the 363 gates that the FRAME_CYCLES change of release
 1.1.1 built, by cell function: ``OA332`` 70, ``INV`` 65, ``AO32`` 50,

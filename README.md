@@ -21,20 +21,25 @@ footprint shows one figure.
 
 ## Status
 
-**Release 2.0 (commit 448d744) is built and passes its first full sign-off runs, and its release run
+**Release 2.0 (commit 7b96c3e) is built and passes its first full sign-off runs, and its release run
 is under way.** 2.0 is the next full-layer revision: both levels rebuilt from the RTL with FRAME_CYCLES
 in it, spare cells at both levels and a revision field in the ID register that a change of the metal
 layers alone can set (section Release 2.0). On the layouts that `make` built in the working tree on
-6fbb7d6, whose flow 448d744 keeps, the sign-off command gives SIGNOFF PASS on `pa_slice` (28 checks
+6fbb7d6, whose flow 7b96c3e keeps, the sign-off command gives SIGNOFF PASS on `pa_slice` (28 checks
 passed) and on the base top `alioth_pa` (29 checks passed, the slice's level check among them), both
 run with `--record` as the first runs of this configuration, so that a release run can compare with
 them. Both shift workloads pass power and static drop, and every project check passes on the final
 layouts: the shift simulation through every chain with the staggered phases, the four-state reset,
 flat timing with the slices in every mode and corner, clock insertion, skew and phase separation,
 chain balance, SLVT share, the floorplan and scan targets, and the spares. The slice's hand-off views
-build. The release run (`make signoff THREADS=8 SIGNOFF_OPTIONS=--release` from a fresh clone of
-448d744 with an empty `build/`, then `make handoff` and `make check-views`) has not finished, so 2.0 is
-not yet signed off with the release bars, and `v2.0` is not tagged. `signoff/pending` is empty.
+build. `signoff/pending` is empty.
+
+A first release run, of 448d744, failed the slice's record check: that commit held the top's new
+record but the slice's of 1.1.1, and the slice's wire length lay 2.8% from it. The slice's record was
+written again (7b96c3e), and the release run of 7b96c3e (`make signoff THREADS=8
+SIGNOFF_OPTIONS=--release` from a fresh clone with an empty `build/`, then `make handoff` and `make
+check-views`) has not finished, so 2.0 is not yet signed off with the release bars, and `v2.0` is not
+tagged.
 
 Release 1.1.1 (1b2a32a) stays signed off at both levels, its top being the ECO's database on the
 released layout of 1.0.1.
@@ -49,7 +54,7 @@ What was not checked, and the figures that are estimates, are listed under *Not 
 | `v1.0.1` | 8960c42 | yes, both levels | a backlog case and a turn check in the top's bench, and the proofs |
 | `v1.1` | 8f9bfc3 | no: slew at the new scan enables, one ECO goal | FRAME_CYCLES by a functional ECO, views and their check in every mode |
 | `v1.1.1` | 1b2a32a | yes, both levels (the slice and the ECO's top) | scan-enable buffers of the ECO's registers, slew repair after its route, and released wires freed only over new cells |
-| `v2.0` (not yet tagged) | 448d744 | not yet: release run under way | full-layer revision: FRAME_CYCLES in the RTL, spare cells at both levels, a revision field that metal alone can change |
+| `v2.0` (not yet tagged) | 7b96c3e | not yet: release run under way | full-layer revision: FRAME_CYCLES in the RTL, spare cells at both levels, a revision field that metal alone can change |
 
 A clone of the repository may not carry the tags, so each release is named by its commit as well.
 Each tag names the commit of its release run; the commits after it hold the release's record and
@@ -98,7 +103,7 @@ there rebuild the released top of 1.0.1, apply the ECO and sign both off.
 
 ## Targets and results
 
-Figures come from the first full sign-off runs and the project's checks on the layouts that `make` built in the working tree on 6fbb7d6 (the flow of 448d744), unless another run is named. Run records are in `runs/`, `runs/runs.rst` is the run table, and
+Figures come from the first full sign-off runs and the project's checks on the layouts that `make` built in the working tree on 6fbb7d6 (the flow of 7b96c3e), unless another run is named. Run records are in `runs/`, `runs/runs.rst` is the run table, and
 `runs/signoff.csv` holds the recorded sign-off figures. The last column of the margins table below gives
 release 1.1.1's figure where 2.0 moved from it.
 
@@ -138,7 +143,7 @@ release 1.1.1's figure where 2.0 moved from it.
 | mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 93.3 and 85.0% | sign-off mutants |
 | FRAME_CYCLES never wraps | proved | proved by induction, its control refuted | `make proofs` |
 | placed cells | about 110,000 | 96,794 in all with the spares (53,062 at the top and 10,933 in each slice), 95,394 without them (52,250 and 10,786) | sign-off placement, `make LEVEL-spares` |
-| CI time | about 20 minutes | 1,222 s on 448d744 beside the release run's first 20 minutes; 1,255 s on 6fbb7d6 beside the top's sign-off | `.ci/run` in a fresh clone with an empty HOME |
+| CI time | about 20 minutes | 1,222 s on 448d744 (whose sources 7b96c3e keeps) beside a release run's first 20 minutes; 1,255 s on 6fbb7d6 beside the top's sign-off; not timed alone | `.ci/run` in a fresh clone with an empty HOME |
 
 Margins against release 1.1.1, whose top was the ECO's database on the released layout of 1.0.1:
 
@@ -202,6 +207,9 @@ that tapped rows and the macros' pin access need.
     clears by the second cycle of any reset, and every reset lasts at least four;
   - `rtl/top/pa_tile_write_buffer.sv:181`, the port pick's condition stuck at 0 (entry 9 written back
     by port 0 only in the second pass): the order of write-backs is not visible at the ports.
+- The spare check reads the spares alone. The revision field's eight tie cells and their partners are
+  kept by dont-touch from synthesis on and the bench reads the ID, but no check of the final layout
+  holds each tie to its net into the ID read and its partner beside it.
 - `runs/signoff.csv` keeps the rows of the ECO's configuration of 1.1.1 (`alioth_pa_eco`), which no
   configuration of this release reads.
 
