@@ -4,6 +4,7 @@ spares for a metal-only ECO."""
 
 import argparse
 import collections
+import fnmatch
 import pathlib
 import re
 import sys
@@ -70,7 +71,7 @@ def read_settings(path):
                 raise Unreadable(f"{path}: unparsed {name} {settings[name]}")
     if "MACRO_HALO" not in area:
         raise Unreadable(f"{path} sets no MACRO_HALO")
-    return mix, reach, area
+    return mix, reach, area, settings.get("REVISION_TIES")
 
 
 def read_lef(paths):
@@ -235,6 +236,45 @@ def pins_of(design, instance, direction):
             and entry["use"] not in ("POWER", "GROUND")]
 
 
+def check_revision(design, pattern, fault):
+    """Each revision bit's tie cell drives its net into the ID read, and a tie of the other value stands
+    beside it with its output open, so that a change of the metal layers alone turns the bit over."""
+    components = design["components"]
+    ties = sorted(name for name in components if fnmatch.fnmatchcase(name, pattern))
+    if not ties:
+        fault("revision", f"no tie cell matches {pattern}")
+    for name in ties:
+        master = master_of(design, name)
+        bit = re.search(r"revision_bit_(\d+)", name)
+        if not master.startswith(("TIEHI", "TIELO")) or not bit:
+            fault("revision", f"{name} {master} is no revision bit's tie cell")
+            continue
+        outputs = pins_of(design, name, "OUTPUT")
+        net = design["net_of"].get((name, outputs[0])) if outputs else None
+        if net is None or not design["loads"].get(net):
+            fault("revision", f"{name} drives no load")
+        partner = f"revision_alternate_{bit.group(1)}"
+        if partner not in components:
+            fault("revision", f"{name} has no {partner} beside it")
+            continue
+        other = master_of(design, partner)
+        if not other.startswith(("TIEHI", "TIELO")) or other[:5] == master[:5]:
+            fault("revision", f"{partner} is a {other}, not a tie of the other value to {name} {master}")
+        loaded = [design["loads"].get(design["net_of"].get((partner, pin))) for pin in pins_of(design, partner, "OUTPUT")]
+        if any(loaded):
+            fault("revision", f"{partner} drives a load while {name} holds the bit")
+        if components[name]["place"] is None or components[partner]["place"] is None:
+            fault("revision", f"{name} or {partner} is not placed")
+            continue
+        tie_box, partner_box = box(design, name), box(design, partner)
+        beside = abs(tie_box[1] - partner_box[1]) < 1e-3 and (abs(tie_box[2] - partner_box[0]) < 1e-3
+                                                             or abs(partner_box[2] - tie_box[0]) < 1e-3)
+        if not beside:
+            fault("revision", f"{partner} at ({partner_box[0]:.3f}, {partner_box[1]:.3f}) does not abut {name} at "
+                              f"({tie_box[0]:.3f}, {tie_box[1]:.3f})")
+    return len(ties)
+
+
 def named(connection):
     return f"port {connection[1]}" if connection[0] == "PIN" else f"{connection[0]} {connection[1]}"
 
@@ -397,7 +437,7 @@ def main():
 
     print(f"spares {options.level}: {options.design}")
     try:
-        mix, reach, logic_area = read_settings(options.settings)
+        mix, reach, logic_area, revision_ties = read_settings(options.settings)
         lef = read_lef(options.lef)
         design = read_def(options.design, lef)
         ahead = read_order(options.order)
@@ -442,6 +482,8 @@ def main():
             check_flop(design, name, ahead, root, options.order, fault)
         else:
             check_gate(design, name, fault)
+
+    revision_bits = check_revision(design, revision_ties, fault) if revision_ties else 0
 
     # a spare keeps its function where repair has swapped its threshold flavour, so the mix is matched without it
     for group in sorted(groups):
@@ -514,6 +556,8 @@ def main():
               f"spares {100 * len(spare_placed) / len(placed):.2f}%")
         print(f"  cell area {total_area:.2f} um2 with the spares and {total_area - spare_area:.2f} um2 without, "
               f"spares {100 * spare_area / total_area:.2f}%")
+    if revision_bits:
+        print(f"  {revision_bits} revision bits, each tie cell with a tie of the other value beside it")
     if outside:
         print(f"  {len(outside)} cells in the band and channels, outside the logic area, the farthest "
               f"{max(outside):.2f} um from a group centre")
@@ -528,6 +572,12 @@ def main():
             x, y, orient = components[name]["place"]
             lines.append(f"{name:20} {master_of(design, name):26} g{SPARE.fullmatch(name).group(1)}  "
                          f"{x:10.3f} {y:10.3f} {orient}")
+        # the revision bits' tie cells and their partners, in the group rev
+        if revision_ties:
+            for name in sorted(name for name in components if fnmatch.fnmatchcase(name, revision_ties)
+                               or name.startswith("revision_alternate_")):
+                x, y, orient = components[name]["place"]
+                lines.append(f"{name:20} {master_of(design, name):26} rev   {x:10.3f} {y:10.3f} {orient}")
         options.report.parent.mkdir(parents=True, exist_ok=True)
         options.report.write_text("\n".join(lines) + "\n")
     finish(f", {len(spares)} spares in {len(groups)} groups listed in {options.report}")

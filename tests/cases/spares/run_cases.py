@@ -44,6 +44,16 @@ CASES = [
      "def": [("spare_g001_2 NAND2x1_ASAP7_75t_R", "spare_g001_2 NOR2x1_ASAP7_75t_R")]},
     {"name": "logic out of reach", "expect": "FAIL reach: u_out BUFx2_ASAP7_75t_R at (29.619, 1.215) is 9.59 um",
      "def": [("PLACED ( 27000 1080 )", "PLACED ( 29484 1080 )")]},
+    {"name": "revision tie without its partner", "expect": "FAIL revision: u_revision_bit_0.g_tie.u_tie has no revision_alternate_0",
+     "def": [("revision_alternate_0 TIELOx1", "spare_alternate_0 TIELOx1")]},
+    {"name": "revision partner of the same value", "expect": "FAIL revision: revision_alternate_0 is a TIEHIx1_ASAP7_75t_R",
+     "def": [("revision_alternate_0 TIELOx1_ASAP7_75t_R", "revision_alternate_0 TIEHIx1_ASAP7_75t_R")]},
+    {"name": "revision partner apart", "expect": "FAIL revision: revision_alternate_0 at (14.364, 0.000) does not abut",
+     "def": [("FIXED ( 14202 0 )", "FIXED ( 14364 0 )")]},
+    {"name": "revision partner loaded", "expect": "FAIL revision: revision_alternate_0 drives a load",
+     "def": [("( u_revision_bit_0.g_tie.u_tie H ) ( u_nand B )", "( revision_alternate_0 L ) ( u_nand B )")]},
+    {"name": "revision tie folded away", "expect": "FAIL revision: u_revision_bit_0.g_tie.u_tie drives no load",
+     "def": [(" ( u_nand B )", "")]},
     {"name": "no spares", "expect": "FAIL none: no spare cell in",
      "def": [("spare_g", "unused_g", "every")], "order": [("spare_g", "unused_g", "every")]},
     {"name": "missing DEF", "missing": True, "expect": "FAIL read: ", "contains": "cannot be read"},
@@ -87,7 +97,7 @@ def run_case(case, folder, lef):
     # a pass must also leave the list of every spare, and a failure none
     if case["expect"] == PASSED:
         listed = [line for line in report.read_text().splitlines() if not line.startswith("#")] if report.exists() else []
-        good = result.returncode == 0 and found and len(listed) == 8
+        good = result.returncode == 0 and found and len(listed) == 10
     else:
         good = result.returncode == 1 and found and not report.exists()
     return good, found[0] if found else None, result

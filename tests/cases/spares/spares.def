@@ -10,12 +10,13 @@ ROW ROW_2 asap7sc7p5t 0 540 N DO 556 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 0 810 FS DO 556 BY 1 STEP 54 0 ;
 ROW ROW_4 asap7sc7p5t 0 1080 N DO 556 BY 1 STEP 54 0 ;
 ROW ROW_5 asap7sc7p5t 0 1350 FS DO 556 BY 1 STEP 54 0 ;
-COMPONENTS 23 ;
+COMPONENTS 24 ;
     - tap_0 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 0 0 ) N ;
     - u_pipe.data\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 1080 0 ) N ;
     - spare_g000_0 SDFHx1_ASAP7_75t_R + SOURCE USER + PLACED ( 4860 0 ) N ;
     - u_inv INVx1_ASAP7_75t_R + PLACED ( 8100 0 ) N ;
-    - u_id_tie TIEHIx1_ASAP7_75t_R + PLACED ( 14040 0 ) N ;
+    - u_revision_bit_0.g_tie.u_tie TIEHIx1_ASAP7_75t_R + PLACED ( 14040 0 ) N ;
+    - revision_alternate_0 TIELOx1_ASAP7_75t_R + SOURCE USER + FIXED ( 14202 0 ) N ;
     - fill_0 FILLER_ASAP7_75t_R + SOURCE DIST + PLACED ( 29700 0 ) N ;
     - spare_g000_tie TIELOx1_ASAP7_75t_R + SOURCE USER + PLACED ( 4536 270 ) FS ;
     - spare_g000_1 NAND2x1_ASAP7_75t_R + SOURCE USER + PLACED ( 4860 270 ) FS ;
@@ -77,7 +78,7 @@ NETS 18 ;
       + ROUTED M2 ( 2160 135 ) ( 5400 * )
       NEW M2 ( 5400 135 ) ( 8181 * ) ;
     - n_inv ( u_inv Y ) ( u_nand A ) + USE SIGNAL ;
-    - n_id ( u_id_tie H ) ( u_nand B ) + USE SIGNAL ;
+    - n_id ( u_revision_bit_0.g_tie.u_tie H ) ( u_nand B ) + USE SIGNAL ;
     - n_nand ( u_nand Y ) ( u_pipe.data\[1\]$_DFF_P_ D ) + USE SIGNAL ;
     - n_spare0 ( spare_g000_0 QN ) ( spare_g001_0 SI ) + USE SIGNAL ;
     - n_spare1 ( spare_g001_0 QN ) ( u_hold A ) + USE SIGNAL ;
