@@ -395,9 +395,10 @@ three 30 um hops (about 550 ps at SS).
      - medium
      - Synthesis keeps each revision tie and its net (dont-touch), the flow
        runs no tie repair and marks the ties, their nets and the partners
-       dont-touch, and the bench reads the ID. The spare check does not yet
-       look at the pairs, which is listed as open in the README.
-     - the bench's ID reads, ``make LEVEL-spares`` for the spares alone
+       dont-touch, and the bench reads the ID. The spare check fails a
+       revision tie without a load or without an open partner of the other
+       value abutting it.
+     - the bench's ID reads, ``make alioth_pa-spares``, ``make spare-cases``
    * - R5-3
      - A top group's tie cell drives 96 inputs and a slice group's 62,
        against the 24 that the plan allows a scan enable net, and

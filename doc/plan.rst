@@ -765,9 +765,10 @@ other value (``revision_alternate_N``) is fixed beside it, the eight pairs in
 one row by the register file. A bit is changed by moving its net from the one
 cell to the other in the metal layers.
 
-``make LEVEL-spares`` checks the final DEF of a level and writes the spare
-report (``build/LEVEL/reports/spares.txt``: instance, cell, group and place of
-every spare) that a metal-only change starts from.
+``make LEVEL-spares`` checks the final DEF of a level, the revision ties and
+their partners among it, and writes the spare report
+(``build/LEVEL/reports/spares.txt``: instance, cell, group and place of every
+spare and revision tie) that a metal-only change starts from.
 
 Measured outlines
 -----------------

@@ -132,7 +132,7 @@ release 1.1.1's figure where 2.0 moved from it.
 | four-state reset, no unknown control output | passes | passes at both levels, RTL and synthesized netlist | `make pa_slice-reset`, `make alioth_pa-reset` |
 | scan enable tree | at most 24 loads a net | 24 at most at both levels, on the final DEFs | `make pa_slice-targets`, `make alioth_pa-targets` |
 | spares: inputs tied, outputs open, flops on the core tree and the chains, groups whole, logic within reach | passes | passes at both levels: farthest logic cell 15.3 um (slice, limit 20) and 25.2 um (top, limit 30) | `make pa_slice-spares`, `make alioth_pa-spares` |
-| spare check on a layout with each fault | fails each | 20 of 20 cases as expected | `make spare-cases` |
+| spare check on a layout with each fault | fails each | 25 of 25 cases as expected | `make spare-cases` |
 | slice utilization at the floorplan | 52% (the project's check allows 2 points either way) | 51.58% without the spares, 52.31% with them | `make pa_slice-targets` |
 | channels between slices | at most 12 um | 10.37 um | `make alioth_pa-targets` |
 | die area (outline goals) | slice at most 12,300 um2, top at most 93,000 um2 | 12,002 um2 (84.672 x 141.75 um) and 91,558 um2 (380.16 x 240.84 um) | sign-off goals |
@@ -207,9 +207,9 @@ that tapped rows and the macros' pin access need.
     clears by the second cycle of any reset, and every reset lasts at least four;
   - `rtl/top/pa_tile_write_buffer.sv:181`, the port pick's condition stuck at 0 (entry 9 written back
     by port 0 only in the second pass): the order of write-backs is not visible at the ports.
-- The spare check reads the spares alone. The revision field's eight tie cells and their partners are
-  kept by dont-touch from synthesis on and the bench reads the ID, but no check of the final layout
-  holds each tie to its net into the ID read and its partner beside it.
+- The spare check holds each revision tie cell to a load and to an open partner of the other value
+  abutting it since commit e49dd3f, after the release commit; the release run's own checks ran the
+  check without that part, which was then run on the release run's final DEF.
 - `runs/signoff.csv` keeps the rows of the ECO's configuration of 1.1.1 (`alioth_pa_eco`), which no
   configuration of this release reads.
 
