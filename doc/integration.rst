@@ -17,8 +17,11 @@ and a revision field in the ID register, so that a later change of the metal
 layers alone can fix a small fault of the register file or frame control and
 count the revision (section Spare cells).
 
-The figures below come from the release run of 2.0 (*Release 2.0*), unless
-another run is named.
+The figures below come from the release run of 2.0 (*Release 2.0*) on commit
+7b96c3e, unless another run is named. In that run the sign-off command with
+the release bars gave SIGNOFF PASS on both levels, both shift workloads passed
+power and static drop, and the project's own checks passed on the final
+layouts.
 
 Views
 =====
@@ -82,9 +85,9 @@ each way, as the top does with the slice's view, and must not derate their
 checks again. Timed without that derate, every output reads about 5% of its
 clock-to-output delay more slack on both setup and hold than flat timing
 gives, and a chip that cannot derate the views must keep that much margin.
-The largest case is ``scan_out[3]`` (last column below), whose clock-to-output
-runs 1.2 to 1.4 ns at SS from slice 3's last chain flop across the block to
-the west edge. In the functional mode the scan outputs carry ordinary
+The largest case is a scan output (``scan_out[2]``, last column below), whose
+clock-to-output runs 1.2 to 1.4 ns at SS from slice 3's last chain flop across
+the block to the west edge. In the functional mode the scan outputs carry ordinary
 registers of slice 3 (``scan_out[3]`` a bit of its primitive buffer) and are
 not timed, but the views still give them arcs. On the functional ports the
 largest case was 35.6 ps of hold at ``vtx0_ready`` at SS, on the views of
@@ -98,12 +101,9 @@ the edge that raises that phase. The check times both sides against
 ``test_clk`` itself, with launch and capture one ``test_clk`` period apart,
 so it compares the arcs but not the phase budgets, and its 5% is 125 ps.
 
-``make check-views`` gave these figures in the release run of 1.1, on the
-views of the slice and of the ECO's top. In the release run of 1.1.1 it
-passed with no port check over 5% in any mode or corner, the largest
-difference -5.0 ps in func and -29.1 ps in the test modes; the other columns
-were not kept from that run. A difference is the view's slack less flat timing's, and the
-last column is the view timed without the derate.
+``make check-views`` gave these figures in the release run of 2.0, on the
+views of the slice and of the top. A difference is the view's slack less flat
+timing's, and the last column is the view timed without the derate.
 
 .. list-table::
    :header-rows: 1
@@ -119,39 +119,38 @@ last column is the view timed without the derate.
      - SS
      - 2,304
      - 0
-     - -5.0 ps, setup at ``vtx0_ready``
-     - +66.6 ps, hold at ``scan_out[3]``, 8 over 5%
+     - -5.1 ps, setup at ``vtx0_ready``
+     - +67.0 ps, hold at ``scan_out[2]``, 8 over 5%
    * - func
      - FF
      - 2,304
      - 0
-     - -3.5 ps, setup at ``vtx0_ready``
-     - +36.7 ps, hold at ``scan_out[3]``
+     - -4.4 ps, setup at ``vtx0_ready``
+     - +36.6 ps, hold at ``scan_out[2]``
    * - shift
      - SS
      - 2,310
      - 0
-     - -28.4 ps, hold at ``reg_rst_n``
-     - +72.3 ps, hold at ``scan_out[3]``
+     - -23.6 ps, hold at ``reg_rst_n``
+     - +73.2 ps, hold at ``scan_out[2]``
    * - shift
      - FF
      - 2,310
      - 0
-     - -13.9 ps, hold at ``reg_rst_n``
-     - +39.5 ps, hold at ``scan_out[3]``
+     - -12.7 ps, hold at ``reg_rst_n``
+     - +39.8 ps, hold at ``scan_out[2]``
    * - capture
      - SS
      - 2,310
      - 0
-     - -28.4 ps, hold at ``reg_rst_n``
-     - +72.3 ps, hold at ``scan_out[3]``
+     - -23.6 ps, hold at ``reg_rst_n``
+     - +73.2 ps, hold at ``scan_out[2]``
    * - capture
      - FF
      - 2,310
      - 0
-     - -13.9 ps, hold at ``reg_rst_n``
-     - +39.5 ps, hold at ``scan_out[3]``
-
+     - -12.7 ps, hold at ``reg_rst_n``
+     - +39.8 ps, hold at ``scan_out[2]``
 
 Pins
 ====

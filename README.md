@@ -11,7 +11,7 @@ corner (SS, 0.63 V, 100 C), as four copies of one hardened slice (`pa_slice`) un
 
 ![The routed top: four slices in a row along the north, the band of port buffers above them, and the strip below them with a staging SRAM and a column of two tile-state banks at each end, and the spare groups on a grid over the strip](doc/images/alioth_pa_routed.png)
 
-The picture is the routed top of 2.0 as `make` built it in the working tree on 6fbb7d6, cells and
+The picture is the routed top of 2.0 as `make` built it in the working tree on 6fbb7d6 (the same layout, byte for byte, as the release run's), cells and
 macros without wires and the spare groups in black, drawn by `flow/picture.py`; the slice's is
 `doc/images/pa_slice_routed.png`. The static drop maps of the top in the functional and shift
 workloads, each rail at the scale of the top's 2.1% share, are `doc/images/alioth_pa_ir_func.png`
@@ -21,25 +21,25 @@ footprint shows one figure.
 
 ## Status
 
-**Release 2.0 (commit 7b96c3e) is built and passes its first full sign-off runs, and its release run
-is under way.** 2.0 is the next full-layer revision: both levels rebuilt from the RTL with FRAME_CYCLES
-in it, spare cells at both levels and a revision field in the ID register that a change of the metal
-layers alone can set (section Release 2.0). On the layouts that `make` built in the working tree on
-6fbb7d6, whose flow 7b96c3e keeps, the sign-off command gives SIGNOFF PASS on `pa_slice` (28 checks
-passed) and on the base top `alioth_pa` (29 checks passed, the slice's level check among them), both
-run with `--record` as the first runs of this configuration, so that a release run can compare with
-them. Both shift workloads pass power and static drop, and every project check passes on the final
-layouts: the shift simulation through every chain with the staggered phases, the four-state reset,
-flat timing with the slices in every mode and corner, clock insertion, skew and phase separation,
-chain balance, SLVT share, the floorplan and scan targets, and the spares. The slice's hand-off views
-build. `signoff/pending` is empty.
+**Release 2.0 (commit 7b96c3e, tag `v2.0`) is signed off at both levels.** 2.0 is the next full-layer
+revision: both levels rebuilt from the RTL with FRAME_CYCLES in it, spare cells at both levels and a
+revision field in the ID register that a change of the metal layers alone can set (section Release
+2.0). In its release run, from a fresh clone with an empty `build/`, `make signoff THREADS=8
+SIGNOFF_OPTIONS=--release` rebuilt both levels to GDS, and the sign-off command gave SIGNOFF PASS with
+the release bars on `pa_slice` (29 checks passed, record 16 of 16) and on the base top `alioth_pa` (30
+checks passed, record 32 of 32, the slice's level check among them), against the record of the first
+full runs. Both shift workloads pass power and static drop, and every project check passes on the
+final layouts: the shift simulation through every chain with the staggered phases, the four-state
+reset, flat timing with the slices in every mode and corner, clock insertion, skew and phase
+separation, chain balance, SLVT share, the floorplan and scan targets, and the spares. `make handoff`
+and `make check-views` followed in the same clone and pass, the top's views within 5% of flat timing
+in every mode. `signoff/pending` is empty.
 
 A first release run, of 448d744, failed the slice's record check: that commit held the top's new
-record but the slice's of 1.1.1, and the slice's wire length lay 2.8% from it. The slice's record was
-written again (7b96c3e), and the release run of 7b96c3e (`make signoff THREADS=8
-SIGNOFF_OPTIONS=--release` from a fresh clone with an empty `build/`, then `make handoff` and `make
-check-views`) has not finished, so 2.0 is not yet signed off with the release bars, and `v2.0` is not
-tagged.
+record but the slice's of 1.1.1, and the slice's wire length lay 2.8% from it. 7b96c3e records the
+slice again (*Release 2.0*, section First attempt). The commits after 7b96c3e add the revision pairs to
+the spare check (e49dd3f, run afterwards on the release run's final DEF, which passes) and change
+documents and run records.
 
 Release 1.1.1 (1b2a32a) stays signed off at both levels, its top being the ECO's database on the
 released layout of 1.0.1.
@@ -54,7 +54,7 @@ What was not checked, and the figures that are estimates, are listed under *Not 
 | `v1.0.1` | 8960c42 | yes, both levels | a backlog case and a turn check in the top's bench, and the proofs |
 | `v1.1` | 8f9bfc3 | no: slew at the new scan enables, one ECO goal | FRAME_CYCLES by a functional ECO, views and their check in every mode |
 | `v1.1.1` | 1b2a32a | yes, both levels (the slice and the ECO's top) | scan-enable buffers of the ECO's registers, slew repair after its route, and released wires freed only over new cells |
-| `v2.0` (not yet tagged) | 7b96c3e | not yet: release run under way | full-layer revision: FRAME_CYCLES in the RTL, spare cells at both levels, a revision field that metal alone can change |
+| `v2.0` | 7b96c3e | yes, both levels | full-layer revision: FRAME_CYCLES in the RTL, spare cells at both levels, a revision field that metal alone can change |
 
 A clone of the repository may not carry the tags, so each release is named by its commit as well.
 Each tag names the commit of its release run; the commits after it hold the release's record and
@@ -103,14 +103,14 @@ there rebuild the released top of 1.0.1, apply the ECO and sign both off.
 
 ## Targets and results
 
-Figures come from the first full sign-off runs and the project's checks on the layouts that `make` built in the working tree on 6fbb7d6 (the flow of 7b96c3e), unless another run is named. Run records are in `runs/`, `runs/runs.rst` is the run table, and
+Figures come from the release run of 2.0 on commit 7b96c3e (*Release 2.0* among the run records), whose final layouts are the same, byte for byte, as those of the first recording runs, unless another run is named. Run records are in `runs/`, `runs/runs.rst` is the run table, and
 `runs/signoff.csv` holds the recorded sign-off figures. The last column of the margins table below gives
 release 1.1.1's figure where 2.0 moved from it.
 
 | Target | Limit | Measured | Source |
 | --- | --- | --- | --- |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (the recording run) | sign-off |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed (the recording run), the slice's level check among them | sign-off |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed, record 16 of 16 | sign-off |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS with the release bars, 30 checks passed, record 32 of 32, the slice's level check among them | sign-off |
 | primitives per 1,000 cycles, workload | at least 1000 | 1002 | top bench `+test=workload` under sign-off |
 | index to primitive latency | at most 10 cycles | 9 | slice bench under sign-off |
 | slice setup at SS; hold at SS, TT, FF, every mode | at least 0 | +16.5 ps (+46.5 ps in shift and capture); +5.2, +8.7, +7.1 ps | sign-off slack |
@@ -143,7 +143,7 @@ release 1.1.1's figure where 2.0 moved from it.
 | mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 93.3 and 85.0% | sign-off mutants |
 | FRAME_CYCLES never wraps | proved | proved by induction, its control refuted | `make proofs` |
 | placed cells | about 110,000 | 96,794 in all with the spares (53,062 at the top and 10,933 in each slice), 95,394 without them (52,250 and 10,786) | sign-off placement, `make LEVEL-spares` |
-| CI time | about 20 minutes | 1,222 s on 448d744 (whose sources 7b96c3e keeps) beside a release run's first 20 minutes; 1,255 s on 6fbb7d6 beside the top's sign-off; not timed alone | `.ci/run` in a fresh clone with an empty HOME |
+| CI time | about 20 minutes | 1,292 s on d271cc5 beside the release run's first 22 minutes, 1,222 s on 448d744 beside the first attempt; not timed alone | `.ci/run` in a fresh clone with an empty HOME |
 
 Margins against release 1.1.1, whose top was the ECO's database on the released layout of 1.0.1:
 
