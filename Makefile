@@ -216,10 +216,10 @@ $(addprefix early-,$(LEVELS)): early-%:
 equivalence-pa_slice: pa_slice-netlist
 	$(call equivalence,pa_slice,$(BUILD)/pa_slice/3_3_detail_place.v)
 
-# CI runs two makes side by side, each with its share of the machine's threads: the top's source groups, which
-# take longest, and the rest in order
-CI_THREADS_TOP := 8
-CI_THREADS_REST := 7
+# CI runs two makes side by side, each with its share of the machine's threads: the top's source groups, whose
+# mutants take longest, and the rest in order, which end well before them
+CI_THREADS_TOP := 11
+CI_THREADS_REST := 4
 .PHONY: ci ci-top ci-rest
 ci:
 	+$(MAKE) --no-print-directory --keep-going -j2 ci-top ci-rest
