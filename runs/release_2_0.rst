@@ -99,4 +99,5 @@ whose register hangs on a leaf 44 ps behind the port budgets' reference register
 ``make handoff`` took 4 minutes and ``make check-views`` 2 minutes.
 
 CI of d271cc5 (``bash .ci/run`` in a fresh clone with an empty HOME) passed in 1,292 s beside this
-run, and that of 448d744 in 1,222 s beside the first attempt. CI was not timed alone.
+run, and that of 448d744 in 1,222 s beside the first attempt. Alone, CI of 98d7b41 took 1,334 s, the
+top's bench, coverage and mutants on eight threads all of it; with eleven (e345e57) it passed in 847 s.

@@ -38,8 +38,8 @@ in every mode. `signoff/pending` is empty.
 A first release run, of 448d744, failed the slice's record check: that commit held the top's new
 record but the slice's of 1.1.1, and the slice's wire length lay 2.8% from it. 7b96c3e records the
 slice again (*Release 2.0*, section First attempt). The commits after 7b96c3e add the revision pairs to
-the spare check (e49dd3f, run afterwards on the release run's final DEF, which passes) and change
-documents and run records.
+the spare check (e49dd3f, run afterwards on the release run's final DEF, which passes), give CI's
+top groups more threads (e345e57) and change documents and run records.
 
 Release 1.1.1 (1b2a32a) stays signed off at both levels, its top being the ECO's database on the
 released layout of 1.0.1.
@@ -143,7 +143,7 @@ release 1.1.1's figure where 2.0 moved from it.
 | mutants caught, all and control | 85% and 70% | slice 100 and 100%, top 93.3 and 85.0% | sign-off mutants |
 | FRAME_CYCLES never wraps | proved | proved by induction, its control refuted | `make proofs` |
 | placed cells | about 110,000 | 96,794 in all with the spares (53,062 at the top and 10,933 in each slice), 95,394 without them (52,250 and 10,786) | sign-off placement, `make LEVEL-spares` |
-| CI time | about 20 minutes | 1,292 s on d271cc5 beside the release run's first 22 minutes, 1,222 s on 448d744 beside the first attempt; not timed alone | `.ci/run` in a fresh clone with an empty HOME |
+| CI time | about 20 minutes | 847 s on e345e57 alone, with the top's source groups on eleven threads; 1,334 s alone on 98d7b41 with eight, and 1,292 s on d271cc5 beside the release run | `.ci/run` in a fresh clone with an empty HOME |
 
 Margins against release 1.1.1, whose top was the ECO's database on the released layout of 1.0.1:
 
@@ -217,7 +217,7 @@ that tapped rows and the macros' pin access need.
 
 | Command | What it does |
 | --- | --- |
-| `make ci` (what `bash .ci/run` calls) | the test command, in two makes side by side: sign-off of the sources at both levels (lock, design, bench, coverage, mutants), synthesis, the slice's layout through detailed placement, its equivalence with the RTL, early sign-off of both levels, the floorplan and scan target check, the spare check's cases and the proofs |
+| `make ci` (what `bash .ci/run` calls) | the test command, in two makes side by side (eleven and four threads): sign-off of the sources at both levels (lock, design, bench, coverage, mutants), synthesis, the slice's layout through detailed placement, its equivalence with the RTL, early sign-off of both levels, the floorplan and scan target check, the spare check's cases and the proofs |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command in full on both and on their shift workloads for power and drop, then the project's own checks on both final layouts; every step runs and a line each reports it. `SIGNOFF_OPTIONS=--release` applies the release bars, `--record` renews `runs/signoff.csv` |
 | `make handoff`, `make check-views` | the hand-off views and spare report of both levels, and their read-back in fresh timing sessions, the top's views held against flat timing in every mode |
 | `make synth` | synthesis of both levels |
