@@ -47,7 +47,7 @@ module alioth_pa_tb;
   localparam logic [7:0] ADDRESS_UNUSED = 8'h44;
 
   localparam logic [23:0] BLOCK_CODE = 24'h41_5041;
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h02;
   localparam logic [31:0] IDENTITY = {BLOCK_CODE, REVISION};
   localparam logic [31:0] STATUS_BUSY = 32'h01;
   localparam logic [31:0] STATUS_FLUSH_DONE = 32'h02;

@@ -396,7 +396,6 @@ module alioth_pa #(
     .csr_rdata             (csr_rdata),
     .core_clk              (core_clk),
     .register_reset_core_n (register_reset_core_n),
-    .power_on_reset_n      (power_on_reset_n),
     .core_running          (core_reset_n),
     .access_valid          (access_valid),
     .access_write          (access_write),
@@ -480,7 +479,7 @@ module alioth_pa #(
   logic        batch_valid;
   logic        batch_ready;
   logic [12:0] batch_number;
-  logic [19:0] batch_first_prim;
+  logic [20:0] batch_first_prim;
 
   pa_merge u_merge (
     .clk                (core_clk),

@@ -32,7 +32,7 @@ module pa_merge (
   output logic              batch_valid,
   input  logic              batch_ready,
   output logic [12:0]       batch_number,
-  output logic [19:0]       batch_first_prim,
+  output logic [20:0]       batch_first_prim,
 
   input  logic [12:0]       batch_limit,
   input  logic [20:0]       prim_limit,
@@ -298,6 +298,7 @@ module pa_merge (
 
   always_ff @(posedge prim_clk) begin
     prim_record <= candidate_record;
+    // a primitive is taken only below PRIM_LIMIT, at most 0x100000, so its number fits 20 bits
     prim_number <= prim_total[19:0];
   end
 
@@ -361,7 +362,7 @@ module pa_merge (
 
   always_ff @(posedge batch_clk) begin
     batch_number     <= batch_total;
-    batch_first_prim <= prim_total[19:0];
+    batch_first_prim <= prim_total;
   end
 
   assign merge_stopped = stopped;

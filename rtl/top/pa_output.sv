@@ -21,7 +21,7 @@ module pa_output #(
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [12:0]            batch_number,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [19:0]            batch_first_prim,
+  input  logic [20:0]            batch_first_prim,
 
   input  logic                   position_valid,
   output logic                   position_ready,
@@ -91,7 +91,7 @@ module pa_output #(
   logic                   batch_record_valid;
   logic                   batch_record_ready;
   logic [1:0]             batch_record_word;
-  logic [19:0]            batch_record_first_prim;
+  logic [20:0]            batch_record_first_prim;
   logic                   batch_line_valid;
   logic [127:0]           batch_line_data;
   logic [3:0]             batch_line_end;
@@ -199,7 +199,7 @@ module pa_output #(
 
   // batch table
   pa_stream_skid #(
-    .WIDTH (22)
+    .WIDTH (23)
   ) u_batch_skid (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -10,7 +10,6 @@ module pa_register_bridge (
 
   input  logic        core_clk,
   input  logic        register_reset_core_n,
-  input  logic        power_on_reset_n,
   input  logic        core_running,
   output logic        access_valid,
   output logic        access_write,
@@ -72,7 +71,9 @@ module pa_register_bridge (
     .q   (ack_seen)
   );
 
-  // core side, outside the core reset; an access starts only while the core runs
+  // core side, outside the core reset and reset by the register domain's reset alone, so that an
+  // access performed before a core or power-on reset keeps its acknowledge and is never performed
+  // again; an access starts only while the core runs
   pa_sync u_request_sync (
     .clk (core_clk),
     .d   (request),
@@ -80,7 +81,7 @@ module pa_register_bridge (
   );
 
   always_ff @(posedge core_clk) begin
-    if (!register_reset_core_n || !power_on_reset_n) begin
+    if (!register_reset_core_n) begin
       access_valid <= 1'b0;
       core_ack     <= 1'b0;
     end else if (access_valid) begin

@@ -36,7 +36,7 @@ module pa_register_file (
 );
 
   localparam logic [23:0] BlockCode = 24'h41_5041;
-  localparam logic [7:0]  Revision  = 8'h01;
+  localparam logic [7:0]  Revision  = 8'h02;
 
   // word indexes of the map
   localparam int IndexId         = 0;

@@ -6,7 +6,7 @@ module pa_stream_batch (
   input  logic         record_valid,
   output logic         record_ready,
   input  logic [1:0]   record_word,
-  input  logic [19:0]  record_first_prim,
+  input  logic [20:0]  record_first_prim,
 
   input  logic         flush,
   input  logic         restart,
@@ -19,7 +19,7 @@ module pa_stream_batch (
   output logic         empty
 );
 
-  logic [19:0] held [3];
+  logic [20:0] held [3];
   logic [1:0]  fill;
   logic        completes;
   logic        take;
@@ -28,10 +28,10 @@ module pa_stream_batch (
 
   assign completes = record_word == 2'd3;
 
-  // four words to a line, upper twelve bits of each word zero
+  // four words to a line, upper eleven bits of each word zero
   assign line_valid = record_valid ? completes : (flush && fill != 2'd0);
   assign line_end   = record_valid ? 4'd0 : {fill, 2'b00};
-  assign line_data  = {12'd0, record_first_prim, 12'd0, held[2], 12'd0, held[1], 12'd0, held[0]};
+  assign line_data  = {11'd0, record_first_prim, 11'd0, held[2], 11'd0, held[1], 11'd0, held[0]};
 
   assign record_ready = !completes || line_grant;
   assign take         = record_valid && record_ready;
@@ -56,7 +56,7 @@ module pa_stream_batch (
       .gated_clk   (held_clk[w])
     );
 
-    logic [19:0] word;
+    logic [20:0] word;
 
     always_ff @(posedge held_clk[w]) begin
       word <= record_first_prim;
