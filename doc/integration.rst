@@ -302,11 +302,11 @@ synchronized resets from the ports.
        burst and takes every response
      - may be used at any time
    * - ``por_n``
-     - as ``rst_n``, but the AXI master drops its VALIDs and forgets every
-       outstanding burst at once
+     - as ``rst_n``, but the AXI master drops its VALIDs by the fourth
+       ``clk`` edge and forgets every outstanding burst
      - joined to the memory fabric's power-on reset
    * - ``reg_rst_n``
-     - resets the host side of the register bridge; the core keeps running
+     - resets the register bridge; the core keeps running
      - an access in flight may or may not complete
 
 *Alioth-PA interface*, section Resets, gives the behaviour in full.
@@ -396,8 +396,8 @@ hand-off views, lists every spare with its cell, group and place.
      - 15.3 um (at most 20)
      - 25.2 um (at most 30)
 
-The ID register reads 0x41504101: bits 31:8 are the block code 0x415041 and
-bits 7:0 the revision, 0x01 in this release. Each revision bit is driven by
+The ID register reads 0x41504102: bits 31:8 are the block code 0x415041 and
+bits 7:0 the revision, 0x02 in this release. Each revision bit is driven by
 its own tie cell, with a tie cell of the other value fixed beside it
 (``revision_alternate_N``), so the revision is changed in the metal layers
 alone.

@@ -320,12 +320,14 @@ sends one record on its ``pos`` port for each vertex it accepts, in write
 order, with ``pos_last`` set on the batch's last vertex.
 
 A slice holds two batch buffers. One loads while the other is read by the
-index words of the previous batch. ``vtx_ready`` is low while the next write
-would land in a buffer whose batch is still being assembled, and it also falls
-when the position queue fills. A vertex accepted in the cycle that the queue
-fills waits in the slice's input register and is never lost. The batch builder may count a
-buffer as free 10 cycles after the last index word of its batch was accepted,
-and the slice has released it by then.
+index words of the previous batch. When a batch's last vertex is accepted in
+cycle *t* while the other buffer's batch is still being assembled,
+``vtx_ready`` is low from *t* + 2 until that buffer is free. ``vtx_ready``
+also falls when the position queue fills. A vertex accepted in *t* + 1, or in
+the cycle that the queue fills, waits in the slice's input register and is
+never lost. The batch builder may count a buffer as free 10 cycles after the
+later of the acceptance of its batch's last index word and its batch's last
+vertex write, and the slice has released it by then.
 
 
 Index stream
@@ -663,13 +665,13 @@ Output streams
      - POS_BASE + 512 x batch + 8 x slot
    * - primitives
      - 24 bits: 5:0 slot 0, 11:6 slot 1, 17:12 slot 2, 19:18 type, 20 clip,
-       23:21 zero
+       23:21 zero; slots that the type does not use are 0
      - PRIM_BASE + 3 x *p*, records packed
    * - bin entries
      - 16-bit units
      - BIN_BASE + 2 x *U*
    * - batch table
-     - 32 bits: 19:0 first primitive number, 31:20 zero
+     - 32 bits: 20:0 first primitive number, 31:21 zero
      - BATCH_BASE + 4 x batch
    * - tile table
      - 64-bit tile state, written at each flush
@@ -696,8 +698,9 @@ The output is staged in two 4 KB buffers and written as bursts.
 * At most eight bursts are outstanding, counted from AW accepted to B
   received. Full rate holds with B responses up to 100 cycles after a burst's
   last beat.
-* A B response other than OKAY sets STATUS.AXI_ERROR. The write is not
-  retried, and the frame goes on.
+* A B response other than OKAY sets STATUS.AXI_ERROR at the end of the cycle
+  after the response is taken. The write is not retried, and the frame goes
+  on.
 
 
 Registers
@@ -720,7 +723,7 @@ returns every register to its reset value.
    * - 0x00
      - ID
      - RO
-     - 0x41504101
+     - 0x41504102
      - 31:8 block code 0x415041, 7:0 revision
    * - 0x04
      - CONTROL
@@ -804,21 +807,26 @@ returns every register to its reset value.
      - 0
      - ``clk`` cycles of the frame with BUSY at 1 (from release 1.1)
 
-The revision field of ID is 0x01 in release 2.0. Each revision bit is set by
-a tie cell of its own, so a later revision can change the field by a change of
-metal layers alone.
+The revision field of ID is 0x02 in release 2.1 and was 0x01 in release 2.0.
+Each revision bit is set by a tie cell of its own, so a later revision can
+change the field by a change of metal layers alone.
 
 The low bits of a base register below its field read 0 and are ignored, so a
 base is always aligned. A limit value above its stated maximum is reserved.
 CULL drives ``cfg_cull_back`` and ``cfg_front_ccw``, and TILE drives
 ``cfg_tile_shift``.
 
-A write to CULL, TILE, a base or a limit while STATUS.BUSY is 1 is
-acknowledged, has no effect, and sets STATUS.WRITE_IGNORED. A W1C bit that is
-set by an event in the cycle in which a write clears it stays set.
+A write to CULL, TILE, a base or a limit that would take effect in a cycle with
+STATUS.BUSY at 1, which is a write with access cycle *v* to *b* + 1 (section
+Frame cycles), is acknowledged, has no effect, and sets STATUS.WRITE_IGNORED.
+A W1C write clears its flags at the end of its cycle *a* + 2. A flag set by an
+event in that cycle stays set, and one set before it is cleared.
 
-The three counts keep the totals of the last frame after its flush, and
-restart from zero when BUSY is next set.
+The three counts keep the totals of the last frame after its flush. They
+restart from zero at the end of cycle *v* + 3 of the next frame, so a read with
+access cycle *v* + 2 or earlier returns the last frame's totals. The flush of a
+frame with no vertices sets them to 0, so between its FLUSH write and
+FLUSH_DONE they read the last frame's totals or 0.
 
 Register port handshake
 -----------------------
@@ -837,7 +845,8 @@ Each acknowledged access takes effect exactly once.
 
 The core performs an access in the ``clk`` cycle that begins at the second
 rising edge of ``clk`` after the rising edge of ``reg_clk`` that takes the
-request. When the core is out of reset and ``csr_req`` and ``csr_ack`` have
+request. A read returns the registers as they stand at the end of this access
+cycle *a*, and a write takes effect at the end of cycle *a* + 2. When the core is out of reset and ``csr_req`` and ``csr_ack`` have
 both been low for at least four ``reg_clk`` cycles, the request is taken at
 the first rising edge of ``reg_clk`` at which ``csr_req`` is high. A ``clk``
 edge within a setup time of that ``reg_clk`` edge may or may not be counted,
@@ -894,7 +903,7 @@ Software starts a flush by writing 1 to CONTROL.FLUSH after the frame's last
 index word has been accepted. The flush runs these steps:
 
 #. It waits until every slice is idle and every primitive the merge has taken
-   is binned. When a FULL flag is set it does not wait.
+   is binned. When a FULL flag is set it does not wait for the slices.
 #. It writes the tile table, all 1,024 tiles, and clears each tile's state as
    it goes.
 #. It closes staging, drains it, and waits for the B response of every burst.
@@ -905,7 +914,9 @@ index word has been accepted. The flush runs these steps:
 No vertex or index word of the next frame may be sent before FLUSH_DONE is
 set. Every byte of the frame is in memory when FLUSH_DONE is set. A write of 1
 to CONTROL.FLUSH while a flush runs is ignored and sets no flag. A flush of a
-frame with no vertices writes the tile table and sets FLUSH_DONE.
+frame with no vertices writes the tile table and sets FLUSH_DONE. BUSY stays 0
+in such a flush, so software writes none of CULL, TILE, the bases and the
+limits until FLUSH_DONE is set.
 
 Frame limits
 ------------
@@ -925,7 +936,10 @@ primitives and sets a status flag.
        >= BATCH_LIMIT are accepted from the slices and dropped.
    * - PRIM_LIMIT
      - a primitive would get *p* >= PRIM_LIMIT
-     - The primitive is not taken. PRIM_FULL is set and the merge stops.
+     - The primitive is not taken. PRIM_FULL is set and the merge stops. A
+       batch whose first primitive is refused is not taken, so its batch
+       table word is not written and BATCH_COUNT does not count it. Its
+       position records may or may not be written.
    * - BIN_LIMIT
      - an entry would end beyond the limit, *U* + size > BIN_LIMIT
      - The entry is not written and its tile's state is not updated.
@@ -963,27 +977,36 @@ reset.
      - When it ends
    * - ``rst_n``
      - the core, slices and register file included
-     - ``vtxI_ready`` and ``idxI_ready`` are low. A register access waits
-       without acknowledge. The AXI master completes its bursts first.
+     - ``vtxI_ready`` and ``idxI_ready`` are low from the sixth rising edge
+       of ``clk`` after ``rst_n`` falls. A register access waits without
+       acknowledge. The AXI master completes its bursts first.
      - The core leaves reset once ``rst_n`` is high and the AXI drain is
        complete. Registers hold their reset values, BUSY is 0 and every frame
        count is zero.
    * - ``por_n``
      - as ``rst_n``, the AXI master's tracking state included
-     - As for ``rst_n``, but the AXI master resets at once, drops its VALIDs
-       and forgets every outstanding burst.
+     - As for ``rst_n``, counted from the fall of ``por_n``, but the AXI
+       master drops its VALIDs by the fourth rising edge of ``clk`` after
+       ``por_n`` falls and forgets every outstanding burst.
      - As for ``rst_n``.
    * - ``reg_rst_n``
-     - the host side of the register bridge
-     - ``csr_ack`` is low and the core keeps running.
+     - the register bridge, both sides
+     - ``csr_ack`` is low from the third rising edge of ``reg_clk`` after
+       ``reg_rst_n`` falls, and at the first two a request can still be
+       taken and acknowledged. The core keeps running.
      - The bridge returns to idle once the core side has dropped its
        acknowledge, and then takes the next request.
+
+Each of these figures is one edge later when the reset falls within a setup
+time of an edge. The resets are synchronous, so the logic behind each port
+enters reset only after the reset's synchronizer, and the port works until
+then.
 
 Core reset and the AXI drain
 ----------------------------
 
-When ``rst_n`` falls, the rest of the core enters reset at once and the AXI
-master drains:
+When ``rst_n`` falls, the rest of the core enters reset without waiting for
+the AXI master, which drains:
 
 * Every VALID already raised stays high with its payload until its
   handshake.
@@ -997,7 +1020,7 @@ Only then does the master enter reset. Responses taken during the drain are
 discarded.
 
 ``por_n`` is asserted together with the memory fabric's reset. It clears the
-AXI master's tracking state at once, so that the master never waits at
+AXI master's tracking state without a drain, so that the master never waits at
 power-on for responses to bursts it never sent. When ``por_n`` and ``rst_n``
 are low together, ``por_n`` decides and there is no drain.
 
@@ -1008,15 +1031,18 @@ cycles.
 Register accesses across resets
 -------------------------------
 
-An access that the core side has already performed when the core enters reset
-completes normally, because the bridge's core-side handshake and read data are
-outside the core reset. An access not yet performed waits without
+An access that the core side has already performed when the core enters reset,
+by ``rst_n`` or ``por_n``, completes normally and is not performed again,
+because the bridge's core-side handshake and read data are outside both
+resets. An access not yet performed waits without
 acknowledge until the core reset ends, and is then performed on the reset
 registers.
 
 When ``reg_rst_n`` is asserted during an access, that access may or may not
 take effect in the core, and it never takes effect twice. It is not
-acknowledged. A request raised in the first ``reg_clk`` cycle after
+acknowledged unless ``csr_ack`` rises at one of the first two ``reg_clk``
+edges after ``reg_rst_n`` falls. The host drops ``csr_req`` before
+``reg_rst_n`` rises, since a request still high then is taken as a new one. A request raised in the first ``reg_clk`` cycle after
 ``reg_rst_n`` ends waits until the bridge is idle and then completes once.
 
 
@@ -1087,14 +1113,11 @@ Requests that meet
      - taken round-robin, and the order of their writes is free
    * - a vertex write to a buffer that is still being read
      - held off by ``vtx_ready`` until the buffer is free
-   * - a write to CULL, TILE, a base or a limit while BUSY is 1
-     - acknowledged and ignored, WRITE_IGNORED set
-   * - such a write in the cycle in which BUSY is set
-     - takes effect if the core performs it before the cycle in which the
-       frame's first vertex is accepted, and is otherwise ignored with
-       WRITE_IGNORED
-   * - a W1C write to a flag that an event sets in the same cycle
-     - the flag stays set
+   * - a write to CULL, TILE, a base or a limit around a frame
+     - acknowledged and ignored with WRITE_IGNORED for access cycles *v* to
+       *b* + 1, and takes effect up to *v* - 1 and from *b* + 2
+   * - a W1C write to a flag that an event sets in the write's cycle *a* + 2
+     - the flag stays set, and one set before that cycle is cleared
    * - a read of FRAME_CYCLES around the frame's first vertex
      - the previous frame's count up to access cycle *v*, 0 in *v* + 1, then
        the running count (section Frame cycles)
@@ -1104,7 +1127,8 @@ Requests that meet
      - completes if already performed, otherwise waits for the end of the
        reset
    * - a register access during a register-domain reset
-     - may or may not take effect, never twice, not acknowledged
+     - may or may not take effect, never twice, and is acknowledged only if
+       ``csr_ack`` rises at one of the reset's first two ``reg_clk`` edges
    * - PRIM_LIMIT and BIN_LIMIT reached close together
      - both flags may be set, and the order is free
    * - a core reset during a flush

@@ -189,12 +189,14 @@ reset, data-path registers are not.
 
 The slices take the top's synchronized core reset, registered in the top
 beside each slice and again at the slice boundary. On ``rst_n`` the rest of the
-core enters reset at once while the AXI master completes the bursts it has
-begun, and the master enters reset only when no burst is left. On ``por_n``
-the master resets at once with the rest of the core. The bridge's core-side
-request synchronizer, acknowledge and read-data register are outside the core
-reset, and the core side starts an access only when the core is out of reset,
-so that no acknowledge ever comes from a core in reset. What each reset does
+core enters reset without waiting while the AXI master completes the bursts
+it has begun, and the master enters reset only when no burst is left. On
+``por_n`` the master resets with the rest of the core, without a drain. The
+bridge's core-side request synchronizer, acknowledge and read-data register
+are outside the core and power-on resets and are reset by ``reg_rst_n``
+alone, so an access performed before a core reset keeps its acknowledge and
+is never performed again. The core side starts an access only when the core
+is out of reset, so that no acknowledge ever comes from a core in reset. What each reset does
 at the ports is given in *Alioth-PA interface*, section Resets.
 
 
@@ -222,12 +224,13 @@ Slot allocator
 
 The slot allocator tracks which buffer is loading and which is assembling, and
 where each batch ends. A buffer starts assembling once its last vertex is
-written and the slice's previous batch has ended. ``vtx_ready`` is low while
-the next write would land in a buffer that is still assembling, and
-``idx_ready`` is low while no buffer is assembling. A buffer is released two
-cycles after its batch's last index word is accepted, when its last read has
-been made, and that is well inside the 10 cycles after which the batch builder
-reuses its slots.
+written and the slice's previous batch has ended. When a batch's last vertex
+is written while the other buffer is still assembling, ``vtx_ready``, a
+boundary register, falls two cycles later, and a vertex taken in between waits
+in the input register. ``idx_ready`` is low while no buffer is assembling. A buffer is released once
+its batch's last read has been made, well inside the 10 cycles after which the
+batch builder reuses its slots, counted from the later of the acceptance of
+the batch's last index word and its last vertex write.
 
 Index front end
 ---------------
@@ -486,7 +489,7 @@ controls, the flush control, status and counters, and drives the slices'
 configuration inputs. Writes to those registers are ignored while the block is
 busy, so the slices' configuration changes only while they are idle.
 The ID register holds the block code 0x415041 in bits 31:8 and the revision,
-0x01 in release 2.0, in bits 7:0. Each revision bit is driven by a tie cell of
+0x02 in release 2.1, in bits 7:0. Each revision bit is driven by a tie cell of
 its own (``pa_revision_bit``), which lets a metal-only change alter the
 revision.
 

@@ -160,8 +160,12 @@ Margins against release 1.1.1, whose top was the ECO's database on the released 
 
 Other throughput figures of the top bench: strips 814, a mesh on about two tiles a primitive 953, a
 mesh with a quarter culled 800, and fresh tiles 421 primitives per 1,000 cycles. The strip is bounded
-by its one index word per vertex, and the fresh-tile frames by the output bandwidth of primitives that
-share no vertex.
+by its one index word per vertex. The fresh-tile frames (case `fresh`) hold two lines to each
+triangle, every primitive with vertices of its own and on two tiles that no earlier primitive of the
+frame touched, about 2.33 vertices a primitive. Their bound is the block's vertex intake rather than
+the output bandwidth: the position intake takes one record a cycle from the four slices together, and
+421 primitives at 2.33 vertices are about 980 vertices per 1,000 cycles. By the same bound, triangles
+of three vertices of their own on new tiles cannot pass about 333; the bench runs no such case.
 
 The slice's utilization is the best of three floorplans (*Slice floorplan, third run*): its six SRAMs
 fix the outline's height, and the channel between the macro columns cannot narrow below the width
