@@ -47,6 +47,11 @@ SIM := poppy
 SIMULATE = $(SIM) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -nospecify
 LAYOUT_SCRIPT = $(PNR) -exit -no_init -no_splash -threads $(CHECK_THREADS)
 
+# the top bench built as one program by the simulator's Verilator interface, for its runs outside the
+# sign-off's list; the caller adds the top, the work folder, the program name and the files
+BENCH_BUILD = $(SIM) verilate --binary --timing --timescale 1ns/1ps -O1 -j $(CHECK_THREADS) -Wno-fatal -Wno-lint \
+  -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY
+
 # the four tools and the sign-off command come with the machine, not from a package
 .PHONY: check-tools
 check-tools:
