@@ -227,12 +227,28 @@ ci-top:
 	+$(MAKE) --no-print-directory signoff-design-alioth_pa THREADS=$(CI_THREADS_TOP)
 ci-rest:
 	+$(MAKE) --no-print-directory --keep-going signoff-design-pa_slice synth pa_slice-detail_place equivalence-pa_slice \
-	  $(addprefix early-,$(LEVELS)) pa_slice-targets proofs spare-cases THREADS=$(CI_THREADS_REST)
+	  $(addprefix early-,$(LEVELS)) pa_slice-targets proofs spare-cases bench-long THREADS=$(CI_THREADS_REST)
 
 # the spare check on its own cases, one clean and one for each fault that it must find
 .PHONY: spare-cases
 spare-cases:
 	python3 tests/cases/spares/run_cases.py --platform $(PLATFORM_DIR) --work $(BUILD)/checks/spare_cases
+
+# the top bench's run of 2^20 primitives in one frame, too long for the sign-off's list of runs; the
+# simulator's own lines follow the verdict, so the verdict is found in the log
+BENCH_LONG := $(BUILD)/checks/bench_long
+BENCH_CELLS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_,SEQ_RVT_TT_220101.v AO_RVT_TT_201020.v \
+  INVBUF_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v)
+bench_files = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["bench"]["files"])' designs/$(1).json)
+.PHONY: bench-long
+bench-long:
+	rm -rf $(BENCH_LONG)
+	mkdir -p $(BENCH_LONG)
+	$(BENCH_BUILD) --top-module alioth_pa_tb --Mdir $(BENCH_LONG)/obj -o bench $(BENCH_CELLS) models/*.sv \
+	  $(call design_files,alioth_pa) $(call bench_files,alioth_pa) > $(BENCH_LONG)/build.log 2>&1
+	$(BENCH_LONG)/obj/bench +test=numbering > $(BENCH_LONG)/numbering.log 2>&1
+	! grep "BENCH FAIL" $(BENCH_LONG)/numbering.log
+	grep -x "BENCH PASS" $(BENCH_LONG)/numbering.log
 
 # proofs that back the reading of the bench's surviving mutants (tests/proofs)
 .PHONY: proofs

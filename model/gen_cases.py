@@ -14,6 +14,7 @@ CASES = ROOT / "tests" / "cases"
 SCREEN_MAX = 0xFFFF
 END = 1 << 23
 WINDOW = 0x200000
+MASK64 = (1 << 64) - 1
 
 
 class FrameSpec:
@@ -29,6 +30,7 @@ class FrameSpec:
         self.bin_limit = RESET_VALUES[ADDRESS_BIN_LIMIT]
         self.offsets = None
         self.batches = []
+        self.copies = 1
 
     def tile_size(self):
         return 128 << self.tile_shift
@@ -433,6 +435,30 @@ def case_limits(generator):
     return [batch_frame, prim_frame, bin_frame]
 
 
+# 2^20 points numbered 0 to 0xFFFFF in 256 batches, each slice's first batch repeated 64 times, then a
+# batch whose one point is culled, so that its batch table word holds 0x100000, and one visible point
+# beyond PRIM_LIMIT
+NUMBERING_BATCHES = 256
+NUMBERING_POINTS = 4096
+
+
+def case_numbering(generator):
+    spec = FrameSpec(generator, 1024, 1024, 2, 1, 1)
+    size = spec.tile_size()
+    firsts = []
+    for slice_number in range(4):
+        vertices = [spec.vertex((slot % 8) * size + size // 2 + 16 * slice_number, (slot // 8) * size + size // 2)
+                    for slot in range(64)]
+        words = [make_index(word % 64, kind=TYPE_POINT) for word in range(NUMBERING_POINTS)]
+        firsts.append((vertices, words))
+    for batch in range(NUMBERING_BATCHES):
+        spec.batch(*firsts[batch % 4])
+    spec.batch([spec.clip_vertex(9.0, 0.0, 0.5, 1.0)], [make_index(0, kind=TYPE_POINT)])
+    spec.batch([spec.vertex(size // 2, size // 2)], [make_index(0, kind=TYPE_POINT)])
+    spec.copies = NUMBERING_BATCHES // 4
+    return [spec]
+
+
 def batch_range(spec, batch):
     first = sum(len(words) for vertices, words in spec.batches[:batch])
     return first, first + len(spec.batches[batch][1])
@@ -784,12 +810,16 @@ CASES_LIST = [
     ("clipping", case_clipping, 9),
     ("planes", case_planes, 10),
     ("backlog", case_backlog, 11),
+    ("numbering", case_numbering, 12),
 ]
 
 # a clip-flagged primitive lists all 1,024 tiles, so these cases hold the slice files alone
 SLICE_CASES = {"clipping"}
 
 REGION_STARTS = {"mixed": 0x80000000}
+
+# the numbering frame has 3 MB of primitive records
+WINDOWS = {"numbering": 0x400000}
 
 
 # frame build
@@ -804,7 +834,8 @@ def frame_bases(spec, case, frame_number):
     if offsets is None:
         generator = random.Random("%s %d" % (case, frame_number))
         offsets = [512 * generator.randrange(8)] + [16 * generator.randrange(256) for _ in range(4)]
-    return [region + number * WINDOW + offset for number, offset in enumerate(offsets)]
+    window = WINDOWS.get(case, WINDOW)
+    return [region + number * window + offset for number, offset in enumerate(offsets)]
 
 
 def build_frame(spec, case, frame_number):
@@ -843,6 +874,9 @@ def build_frame(spec, case, frame_number):
         (ADDRESS_BIN_LIMIT, spec.bin_limit),
     ]
     built.batch_count = len(spec.batches)
+    built.copies = spec.copies
+    built.blocks = [(len(spec.batches[slice_number][0]), len(spec.batches[slice_number][1]))
+                    for slice_number in range(4)]
     built.top = None
     if case in SLICE_CASES:
         return built
@@ -851,7 +885,7 @@ def build_frame(spec, case, frame_number):
     # streams stay inside their windows
     primitives = sum(Primitive(word).kind != TYPE_NULL for prims in built.prims for word in prims)
     extents = [512 * len(spec.batches), 3 * primitives, 2 * built.top.bin_count, 4 * len(spec.batches), 8192]
-    if max(extents) > WINDOW - 0x1000:
+    if max(extents) > WINDOWS.get(case, WINDOW) - 0x1000:
         raise ValueError("stream window too small")
     return built
 
@@ -864,7 +898,51 @@ def write_lines(path, values, digits):
             handle.write("%0*x\n" % (digits, value))
 
 
+def image_checksum(memory):
+    total = 0
+    for address, byte in memory.items():
+        term = (((address << 8) | byte) * 0x9E3779B97F4A7C15) & MASK64
+        term ^= term >> 29
+        total = (total + term) & MASK64
+    return total
+
+
+def write_repeated_frame(built, folder):
+    folder.mkdir(parents=True)
+    streams = [built.vertex_writes[slice_number] for slice_number in range(4)]
+    streams += [built.index_words[slice_number] for slice_number in range(4)]
+    heads = [vertices for vertices, words in built.blocks] + [words for vertices, words in built.blocks]
+    kept = []
+    for stream, head in zip(streams, heads):
+        if stream[:head * built.copies] != stream[:head] * built.copies:
+            raise ValueError("stream does not start with a repeated block")
+        kept.append(stream[:head] + stream[head * built.copies:])
+    for slice_number in range(4):
+        write_lines(folder / ("vtx%d.hex" % slice_number),
+                    [(last << 256) | data for data, last in kept[slice_number]], 65)
+        write_lines(folder / ("idx%d.hex" % slice_number), kept[4 + slice_number], 8)
+    write_lines(folder / "repeat.hex", [(head << 32) | built.copies for head in heads], 16)
+
+    # the batch table stands in memory.hex, and the whole image as a byte count and a checksum
+    top = built.top
+    batch_base = built.setup[6][1]
+    memory = sorted((address, byte) for address, byte in top.memory.items()
+                    if batch_base <= address < batch_base + 4 * built.batch_count)
+    write_lines(folder / "memory.hex", [(address << 8) | byte for address, byte in memory], 10)
+    write_lines(folder / "image.hex", [len(top.memory), image_checksum(top.memory)], 16)
+    write_lines(folder / "setup.hex", [(address << 32) | data for address, data in built.setup], 10)
+    write_lines(folder / "dontcare.hex", [(first << 32) | last for first, last in top.dontcare], 16)
+    write_lines(folder / "counts.hex", top.counts(), 8)
+    sizes = [len(stream) for stream in kept]
+    sizes += [len(prims) for prims in built.prims]
+    sizes += [len(memory), len(built.setup), len(top.dontcare), top.prim_count]
+    write_lines(folder / "sizes.hex", sizes, 8)
+
+
 def write_frame(built, folder):
+    if built.copies > 1:
+        write_repeated_frame(built, folder)
+        return
     folder.mkdir(parents=True)
     for slice_number in range(4):
         write_lines(folder / ("vtx%d.hex" % slice_number),
@@ -929,8 +1007,8 @@ def folder_size(folder):
 README_HEAD = """Test cases
 ==========
 
-The files below this folder are generated by ``model/gen_cases.py`` from the reference model in
-``model/`` and must not be edited by hand. To regenerate them, run ``python3 model/gen_cases.py`` from
+The files below this folder, apart from ``spares/``, are generated by ``model/gen_cases.py`` from the
+reference model in ``model/`` and must not be edited by hand. To regenerate them, run ``python3 model/gen_cases.py`` from
 the top of the repository. The generator uses fixed seeds, so a run reproduces the same files.
 
 Each case has one folder per frame (``f0``, ``f1`` and so on) in the case file formats of the interface
@@ -966,6 +1044,9 @@ backlog     ten frames of eight batches of small mesh triangles; in frame f the 
             slice s (1 to 3) holds f + s triangles and ends in a strip word that completes no
             primitive, and the second holds 16 triangles on nine vertices, for the bench to hold
             slice 0 back while the other slices fill their primitive queues
+numbering   256 batches of 4,096 visible list points numbering primitives 0 to 0xFFFFF, then a
+            batch whose one point is outcode culled and a batch of one visible point beyond
+            PRIM_LIMIT, in the repeated form below
 =========== ===================================================================================
 
 Figures
@@ -1000,6 +1081,29 @@ memory, count or don't-care files, and only the slice testbench runs it. Its ``s
 memory and don't-care lines, and as the primitive count the primitives that are not null. For each
 slice it also has ``sourceS.hex``, which gives for every prim word the number of the index word that
 yields it, so that the testbench can measure the latency of every primitive.
+
+Repeated frames
+---------------
+
+The ``numbering`` frame has over a million index words and about 5 MB of records, so its files hold a
+repeated form. Each ``vtxS.hex`` and ``idxS.hex`` holds the slice's first batch once and then the rest
+of its stream, and ``repeat.hex`` gives for each stream (vertices of slices 0 to 3, then index words)
+the lines of that batch in bits 63:32 and the number of times it is sent in bits 31:0. The model runs
+on the expanded streams. ``memory.hex`` holds the batch table alone, and ``image.hex`` gives the
+number of bytes of the whole image and their checksum, the sum modulo 2^64 of *t* xor (*t* >> 29)
+over every byte, with *t* = ((address << 8) | byte) x 0x9E3779B97F4A7C15 modulo 2^64. The case has
+no ``primS.hex`` or ``posS.hex``, so the slice testbench does not run it.
+
+Spare check
+-----------
+
+``spares/`` holds a small hand-written layout (``spares.def``, with its chain order and settings) on the
+kit's cells, with two groups of spares. ``spares/run_cases.py`` runs ``flow/check_spares.py`` on it and on
+variants that it writes into a work folder, one for each fault that the check must find (an input not
+tied, a loaded output, a flop off the clock tree or the chains, a group short of a cell, logic out of
+reach, a revision tie cell without its partner of the other value beside it or without a load, unreadable
+files), and fails unless the clean layout passes and every variant fails with its own
+fault line. ``make spare-cases`` runs it.
 """
 
 

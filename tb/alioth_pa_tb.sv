@@ -1576,6 +1576,11 @@ module alioth_pa_tb;
     wait_for_traffic(30, 1'b1);
     axi_hold <= #(drive_delay) 1'b1;
     wait_core_cycles(4);
+
+    // the beats taken as the hold began can leave the master without a valid for a few cycles
+    for (int waited = 0; waited < ACK_GRACE && !axi_awvalid && !axi_wvalid; waited++) begin
+      @(posedge clk);
+    end
     $display("capture-mode reset with AWVALID %0d, WVALID %0d", axi_awvalid, axi_wvalid);
     if (!axi_awvalid && !axi_wvalid) begin
       fail("no AXI valid before the capture-mode reset");
@@ -1764,6 +1769,7 @@ module alioth_pa_tb;
   task automatic test_core_reset();
     string directory;
     power_on(1'b1);
+    resets_after_performed_writes();
     directory = "tests/cases/workload/f0";
     for (int attempt = 0; attempt < 7; attempt++) begin
       load_frame(directory);
@@ -1932,6 +1938,219 @@ module alioth_pa_tb;
     reset_shadow();
   endtask
 
+  // a reset input alone, asserted a chosen number of clk cycles after the core performed a write
+  localparam int RESET_KIND_POWER_ON = 0;
+  localparam int RESET_KIND_CORE = 1;
+  localparam int RESET_KIND_REGISTER = 2;
+  localparam int ACCESS_RESET_AFTER_MOST = 15;
+  localparam int FLUSH_RESET_WAIT = 2500;
+
+  bit  ack_counting = 1'b0;
+  int  acks_counted = 0;
+  bit  axi_silent = 1'b0;
+  logic ack_count_before = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (ack_counting && csr_ack && !ack_count_before) begin
+      acks_counted++;
+    end
+    ack_count_before = csr_ack;
+  end
+
+  // the first burst or beat of a step is reported
+  always @(posedge clk) begin
+    if (axi_silent && (axi_awvalid || axi_wvalid)) begin
+      fail($sformatf("AXI %s at 0x%08x after a reset that abandoned the flush", axi_awvalid ? "burst" : "beat",
+                     axi_awaddr));
+      axi_silent = 1'b0;
+    end
+  end
+
+  task automatic reset_after_write(input int kind, input logic [7:0] address, input logic [31:0] data, input int after,
+                                   input int length, output bit completed);
+    logic [31:0] unused;
+    bit access_done;
+    bit access_completed;
+    int waited;
+
+    repeat (4) @(posedge reg_clk);
+    request_taken = 1'b0;
+    edges_after_take = 0;
+    perform_cycle = -1;
+    request_watch = 1'b1;
+    acks_counted = 0;
+    ack_counting = 1'b1;
+    access_done = 1'b0;
+    fork
+      begin
+        host.access(1'b1, address, data, unused, access_completed);
+        access_done = 1'b1;
+      end
+    join_none
+    waited = 0;
+    while (perform_cycle < 0 && waited < ACK_GRACE) begin
+      @(posedge clk);
+      waited++;
+    end
+    request_watch = 1'b0;
+    if (perform_cycle < 0) begin
+      fail($sformatf("write of 0x%02x not performed", address));
+    end
+    if (perform_cycle + after > longint'(cycle)) begin
+      repeat (int'(perform_cycle + after - longint'(cycle))) @(posedge clk);
+    end
+
+    // the reset alone
+    case (kind)
+      RESET_KIND_POWER_ON: begin
+        por_n <= #(drive_delay) 1'b0;
+        wait_core_cycles(length);
+        por_n <= #(drive_delay) 1'b1;
+      end
+      RESET_KIND_CORE: begin
+        rst_n <= #(drive_delay) 1'b0;
+        wait_core_cycles(length);
+        rst_n <= #(drive_delay) 1'b1;
+      end
+      default: begin
+        @(posedge reg_clk);
+        reg_rst_n <= #(reg_drive_delay) 1'b0;
+        repeat (length) @(posedge reg_clk);
+        reg_rst_n <= #(reg_drive_delay) 1'b1;
+      end
+    endcase
+    @(posedge clk);
+
+    waited = 0;
+    while (!access_done && waited < STALL_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    repeat (4) @(posedge reg_clk);
+    ack_counting = 1'b0;
+    completed = access_done && access_completed;
+    if (kind != RESET_KIND_REGISTER && !completed) begin
+      fail($sformatf("write of 0x%02x performed %0d cycles before the reset did not complete", address, after));
+    end
+    if (kind != RESET_KIND_REGISTER ? acks_counted != 1 : acks_counted > 1) begin
+      fail($sformatf("write of 0x%02x acknowledged %0d times across a reset %0d cycles after it", address,
+                     acks_counted, after));
+    end
+  endtask
+
+  // CULL write, then por_n or rst_n alone; the write completes once and the reset returns CULL to 0
+  task automatic core_reset_after_cull(input int kind, input int after, input int length);
+    bit completed;
+    logic [31:0] value;
+    write_setup_register(ADDRESS_CULL, 32'h1);
+    reset_after_write(kind, ADDRESS_CULL, 32'h3, after, length, completed);
+    reset_shadow();
+    host.read(ADDRESS_CULL, value);
+    if (value !== 32'h0) begin
+      fail($sformatf("CULL reads %0d after a %s reset %0d cycles after its write, expected 0", value,
+                     kind == RESET_KIND_POWER_ON ? "power-on" : "core", after));
+    end
+  endtask
+
+  // bytes written since the image was cleared lie in one tile table at base, and are zero
+  function automatic int tile_table_bytes(input int unsigned base);
+    int unsigned address;
+    int outside;
+    outside = 0;
+    foreach (axi_slave.memory_data[key]) begin
+      address = key;
+      if (address < base || address >= base + 8192 || axi_slave.memory_data[address] !== 8'h00) begin
+        outside++;
+        if (outside <= 3) begin
+          fail($sformatf("byte 0x%08x written 0x%02x outside the empty tile table at 0x%08x", address,
+                         axi_slave.memory_data[address], base));
+        end
+      end
+    end
+    return axi_slave.memory_data.num();
+  endfunction
+
+  // FLUSH of a frame with no vertex, then por_n alone; the flush is abandoned and never starts again
+  task automatic power_on_reset_after_flush(input int after, input int length);
+    bit completed;
+    logic [31:0] status;
+    int unsigned base;
+    base = 32'h0040_0000 + 32'h1000 * after;
+    axi_slave.begin_frame();
+    write_setup_register(ADDRESS_TILE_BASE, base);
+    reset_after_write(RESET_KIND_POWER_ON, ADDRESS_CONTROL, 32'h1, after, length, completed);
+    reset_shadow();
+    axi_silent = 1'b1;
+    wait_core_cycles(FLUSH_RESET_WAIT);
+    host.read(ADDRESS_STATUS, status);
+    axi_silent = 1'b0;
+    if (status !== 32'h0) begin
+      fail($sformatf("STATUS reads 0x%02x after a power-on reset %0d cycles after FLUSH, expected 0", status, after));
+    end
+    void'(tile_table_bytes(base));
+  endtask
+
+  // FLUSH, then reg_rst_n alone; the flush may or may not run, and the tile table is written at most once
+  task automatic register_reset_after_flush(input int after, input int length, inout int flushes);
+    bit completed;
+    logic [31:0] status;
+    int unsigned base;
+    int polls;
+    base = 32'h0080_0000 + 32'h1000 * after;
+    axi_slave.begin_frame();
+    write_setup_register(ADDRESS_STATUS, STATUS_CLEAR);
+    write_setup_register(ADDRESS_TILE_BASE, base);
+    reset_after_write(RESET_KIND_REGISTER, ADDRESS_CONTROL, 32'h1, after, length, completed);
+    polls = 0;
+    do begin
+      host.read(ADDRESS_STATUS, status);
+      polls++;
+    end while ((status & STATUS_FLUSH_DONE) == 0 && polls < FLUSH_RESET_WAIT / 40);
+    if (status === STATUS_FLUSH_DONE) begin
+      flushes++;
+      frame_closed = 1'b1;
+      wait_core_cycles(FLUSH_RESET_WAIT);
+      frame_closed = 1'b0;
+      if (tile_table_bytes(base) != 8192) begin
+        fail($sformatf("flush before a register reset wrote %0d bytes, expected the tile table of 8192",
+                       axi_slave.memory_data.num()));
+      end
+    end else if (status !== 32'h0 || tile_table_bytes(base) != 0) begin
+      fail($sformatf("flush before a register reset %0d cycles after it reads STATUS 0x%02x with %0d bytes written",
+                     after, status, axi_slave.memory_data.num()));
+    end
+  endtask
+
+  task automatic resets_after_performed_writes();
+    int flushes;
+    int errors_before;
+    string failed [4];
+    for (int after = 1; after <= ACCESS_RESET_AFTER_MOST; after++) begin
+      errors_before = errors;
+      core_reset_after_cull(RESET_KIND_POWER_ON, after, RESET_SHORTEST + after % 7);
+      failed[0] = errors > errors_before ? $sformatf("%s %0d", failed[0], after) : failed[0];
+      errors_before = errors;
+      power_on_reset_after_flush(after, RESET_SHORTEST + (after + 3) % 7);
+      failed[1] = errors > errors_before ? $sformatf("%s %0d", failed[1], after) : failed[1];
+      errors_before = errors;
+      core_reset_after_cull(RESET_KIND_CORE, after, RESET_SHORTEST + (after + 5) % 7);
+      failed[2] = errors > errors_before ? $sformatf("%s %0d", failed[2], after) : failed[2];
+    end
+    flushes = 0;
+    for (int after = 1; after <= ACCESS_RESET_AFTER_MOST; after++) begin
+      errors_before = errors;
+      register_reset_after_flush(after, RESET_SHORTEST + after % 3, flushes);
+      failed[3] = errors > errors_before ? $sformatf("%s %0d", failed[3], after) : failed[3];
+    end
+    $display("writes before a reset alone: %0d steps, %0d flushes of %0d ran before a register reset",
+             4 * ACCESS_RESET_AFTER_MOST, flushes, ACCESS_RESET_AFTER_MOST);
+    $display("  failed at cycles after the write: por_n after CULL [%s ], por_n after FLUSH [%s ], rst_n after CULL [%s ], reg_rst_n after FLUSH [%s ]",
+             failed[0], failed[1], failed[2], failed[3]);
+    write_setup_register(ADDRESS_STATUS, STATUS_CLEAR);
+    write_setup_register(ADDRESS_TILE_BASE, 32'h0);
+    axi_slave.begin_frame();
+  endtask
+
   // status polling across a core reset
   bit  polling = 1'b0;
   int  polls_before = 0;
@@ -2047,6 +2266,102 @@ module alioth_pa_tb;
     end
   endtask
 
+  // a frame of 2^20 primitives from repeated batches, checked against the case's batch table, byte count
+  // and checksum, since its image is too large for a case file
+  logic [63:0] repeat_lines [8];
+  logic [63:0] image_lines [2];
+
+  function automatic logic [63:0] image_term(input int unsigned address, input logic [7:0] data);
+    logic [63:0] term;
+    term = {24'h0, address, data} * 64'h9E37_79B9_7F4A_7C15;
+    term ^= term >> 29;
+    return term;
+  endfunction
+
+  task automatic load_repeated_frame(input string directory);
+    load_frame(directory);
+    if (!file_exists({directory, "/repeat.hex"}) || !file_exists({directory, "/image.hex"})) begin
+      fail($sformatf("cannot read %s/repeat.hex or %s/image.hex", directory, directory));
+      finish_run();
+    end
+    $readmemh({directory, "/repeat.hex"}, repeat_lines);
+    $readmemh({directory, "/image.hex"}, image_lines);
+    slice_port[0].vertex_source.repeat_block(int'(repeat_lines[0][63:32]), int'(repeat_lines[0][31:0]));
+    slice_port[1].vertex_source.repeat_block(int'(repeat_lines[1][63:32]), int'(repeat_lines[1][31:0]));
+    slice_port[2].vertex_source.repeat_block(int'(repeat_lines[2][63:32]), int'(repeat_lines[2][31:0]));
+    slice_port[3].vertex_source.repeat_block(int'(repeat_lines[3][63:32]), int'(repeat_lines[3][31:0]));
+    slice_port[0].index_source.repeat_block(int'(repeat_lines[4][63:32]), int'(repeat_lines[4][31:0]));
+    slice_port[1].index_source.repeat_block(int'(repeat_lines[5][63:32]), int'(repeat_lines[5][31:0]));
+    slice_port[2].index_source.repeat_block(int'(repeat_lines[6][63:32]), int'(repeat_lines[6][31:0]));
+    slice_port[3].index_source.repeat_block(int'(repeat_lines[7][63:32]), int'(repeat_lines[7][31:0]));
+    $display("frame %s repeated: %0d vertices, %0d index words", directory,
+             vertices_total[0] + vertices_total[1] + vertices_total[2] + vertices_total[3],
+             indices_total[0] + indices_total[1] + indices_total[2] + indices_total[3]);
+  endtask
+
+  task automatic check_image_summary();
+    int unsigned address;
+    int unsigned base;
+    logic [31:0] word;
+    logic [31:0] expected;
+    longint count;
+    logic [63:0] checksum;
+    int wrong;
+
+    // batch table, word by word
+    base = shadow[ADDRESS_BATCH_BASE[5:2]];
+    wrong = 0;
+    for (int batch = 0; batch < int'(frame_sizes[12]) / 4; batch++) begin
+      expected = expected_word(base + 4 * batch);
+      for (int lane = 0; lane < 4; lane++) begin
+        address = base + 4 * batch + lane;
+        word[8 * lane +: 8] = axi_slave.memory_data.exists(address) ? axi_slave.memory_data[address] : 8'hxx;
+      end
+      if (word !== expected) begin
+        wrong++;
+        fail($sformatf("batch table word %0d reads 0x%08x, expected 0x%08x", batch, word, expected));
+      end
+    end
+
+    // the batch after the last one counted is never started
+    for (int lane = 0; lane < 4; lane++) begin
+      address = base + frame_sizes[12] + lane;
+      if (axi_slave.memory_data.exists(address) && !dont_care(address)) begin
+        fail($sformatf("batch table word %0d written beyond the batches counted", frame_sizes[12] / 4));
+        break;
+      end
+    end
+
+    // every byte outside the don't-care ranges
+    count = 0;
+    checksum = '0;
+    foreach (axi_slave.memory_data[key]) begin
+      address = key;
+      if (!dont_care(address)) begin
+        count++;
+        checksum += image_term(address, axi_slave.memory_data[address]);
+      end
+    end
+    if (count != longint'(image_lines[0]) || checksum !== image_lines[1]) begin
+      fail($sformatf("image of %0d bytes with checksum 0x%016x, expected %0d bytes with 0x%016x", count, checksum,
+                     image_lines[0], image_lines[1]));
+    end
+    $display("image: %0d bytes written, %0d outside the don't-care ranges, checksum 0x%016x, %0d of %0d batch words wrong",
+             axi_slave.memory_data.num(), count, checksum, wrong, frame_sizes[12] / 4);
+  endtask
+
+  task automatic test_numbering();
+    bit stopped_full;
+    axi_slave.keep_cycles = 1'b0;
+    power_on(1'b0);
+    load_repeated_frame("tests/cases/numbering/f0");
+    prepare_frame();
+    send_frame(stopped_full);
+    flush_frame(32'h0);
+    check_image_summary();
+    $display("axi: %0d bursts, %0d beats", axi_checker.bursts_accepted, axi_slave.beats_accepted);
+  endtask
+
   initial begin : main
     int seed;
     if ($value$plusargs("seed=%d", seed)) begin
@@ -2104,6 +2419,9 @@ module alioth_pa_tb;
       "axi_error": begin
         power_on(1'b0);
         run_case("errors", 1'b0, 1'b0, 1'b1);
+      end
+      "numbering": begin
+        test_numbering();
       end
       default: begin
         fail($sformatf("unknown test %s", test_name));

@@ -61,6 +61,9 @@ module axi_write_slave (
 
   bit trace = 1'b0;
 
+  // a frame of several megabytes keeps no write cycles, to save memory
+  bit keep_cycles = 1'b1;
+
   initial begin
     trace = $test$plusargs("axi_trace");
     awready = 1'b0;
@@ -109,7 +112,9 @@ module axi_write_slave (
           fail($sformatf("byte 0x%08x written twice in the frame", address));
         end
         memory_data[address] = beat.data[8 * lane +: 8];
-        memory_cycle[address] = beat.accept_cycle;
+        if (keep_cycles) begin
+          memory_cycle[address] = beat.accept_cycle;
+        end
         bytes_written++;
       end
     end

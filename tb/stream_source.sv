@@ -24,6 +24,10 @@ module stream_source #(
   // the bench may hold the stream back at a word of its choice
   int limit = DEPTH;
 
+  // the first block_lines words of the file may be sent block_copies times before the rest
+  int block_lines = 0;
+  int block_copies = 1;
+
   initial begin
     valid = 1'b0;
     data = '0;
@@ -53,12 +57,33 @@ module stream_source #(
     total = lines;
     accepted = 0;
     limit = DEPTH;
+    block_lines = 0;
+    block_copies = 1;
   endtask
+
+  task automatic repeat_block(input int lines, input int copies);
+    if (lines < 1 || lines > total || copies < 1) begin
+      $display("BENCH FAIL %m: a block of %0d of %0d lines cannot be repeated %0d times", lines, total, copies);
+      errors++;
+      return;
+    end
+    block_lines = lines;
+    block_copies = copies;
+    total = total + lines * (copies - 1);
+    limit = total;
+  endtask
+
+  function automatic int line_of(input int word);
+    if (word < block_lines * block_copies) begin
+      return word % block_lines;
+    end
+    return word - block_lines * (block_copies - 1);
+  endfunction
 
   // the first word with the given bit set (for a vertex stream, a batch's last vertex), or -1
   function automatic int first_flagged(input int flag_bit);
     for (int word = 0; word < total; word++) begin
-      if (words[word][flag_bit]) begin
+      if (words[line_of(word)][flag_bit]) begin
         return word;
       end
     end
@@ -71,7 +96,9 @@ module stream_source #(
     bit transfer;
     transfer = valid && ready;
     if (transfer) begin
-      accept_cycle[accepted] = cycle;
+      if (accepted < DEPTH) begin
+        accept_cycle[accepted] = cycle;
+      end
       last_accept_cycle = cycle;
       accepted = accepted + 1;
     end
@@ -84,7 +111,7 @@ module stream_source #(
       valid <= #(drive_delay) 1'b0;
     end else begin
       valid <= #(drive_delay) 1'b1;
-      data <= #(drive_delay) words[accepted];
+      data <= #(drive_delay) words[line_of(accepted)];
     end
   end
 
