@@ -10,7 +10,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 
 LEVELS := pa_slice alioth_pa
-LAYOUT_STEPS := floorplan scan_swap pdn global_place place_spares scan_stitch detail_place clock_tree global_route detail_route eco fill final
+LAYOUT_STEPS := floorplan scan_swap pdn global_place place_spares scan_stitch detail_place clock_tree global_route detail_route eco slew fill final
 
 # macros and hardened blocks of each level
 MACROS_pa_slice := fakeram7_64x256
@@ -98,7 +98,8 @@ $(eval $(call layout_rules,clock_tree,4_1_clock_tree,3_3_detail_place,flow/clock
 $(eval $(call layout_rules,global_route,5_1_global_route,4_1_clock_tree,flow/global_route.tcl $(CORNER_SCRIPTS)))
 $(eval $(call layout_rules,detail_route,5_2_detail_route,5_1_global_route,flow/detail_route.tcl flow/corners.tcl))
 $(eval $(call layout_rules,eco,5_2_eco,5_2_detail_route,flow/eco.tcl flow/block_leaves.tcl $(CORNER_SCRIPTS)))
-$(eval $(call layout_rules,fill,5_3_fill,5_2_eco,flow/fill.tcl flow/corners.tcl))
+$(eval $(call layout_rules,slew,5_2_slew,5_2_eco,flow/slew.tcl $(CORNER_SCRIPTS)))
+$(eval $(call layout_rules,fill,5_3_fill,5_2_slew,flow/fill.tcl flow/corners.tcl))
 $(eval $(call layout_rules,final,final,5_3_fill,flow/final.tcl $(CORNER_SCRIPTS)))
 $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb ;
 

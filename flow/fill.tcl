@@ -1,5 +1,5 @@
 source [file dirname [info script]]/corners.tcl
-read_db $::env(RESULTS_DIR)/5_2_eco.odb
+read_db $::env(RESULTS_DIR)/5_2_slew.odb
 
 # every gap in the rows is filled, with filler cells alone, since decaps placed after routing can break
 # spacing to the wires
