@@ -16,19 +16,19 @@ alioth_pa,bench_shift_end_ns,241231
 alioth_pa,bench_shift_start_ns,61232
 alioth_pa,bench_strip_long_entries,0
 alioth_pa,bench_strip_prims_per_kcycle,814
-alioth_pa,cell_area_um2,8455.58
+alioth_pa,cell_area_um2,8524.42
 alioth_pa,core_area_um2,91352.4
 alioth_pa,die_area_um2,91557.7
-alioth_pa,excepted_endpoints,608
+alioth_pa,excepted_endpoints,610
 alioth_pa,exceptions,13
-alioth_pa,hold_slack_ns,0.00698
+alioth_pa,hold_slack_ns,0.006042
 alioth_pa,max_delays_ns,1
 alioth_pa,period_ns,1
-alioth_pa,power_mw,190.712
-alioth_pa,setup_slack_ns,0.01495
-alioth_pa,synth_cells,39719
-alioth_pa,timed_endpoints,73181
-alioth_pa,wire_length_um,627495
+alioth_pa,power_mw,190.651
+alioth_pa,setup_slack_ns,0.02899
+alioth_pa,synth_cells,39796
+alioth_pa,timed_endpoints,73217
+alioth_pa,wire_length_um,624177
 alioth_pa_eco,bench_axi_error_long_entries,0
 alioth_pa_eco,bench_core_reset_long_entries,0
 alioth_pa_eco,bench_culled_long_entries,0
