@@ -9,16 +9,16 @@ instances of one hardened slice ``pa_slice``, built in ASAP7 for 1.0 GHz at
 the slow corner. Its ports and behaviour are specified in *Alioth-PA
 interface*, and its floorplan and clocking in *Alioth-PA plan*.
 
-Release 2.0 is a full-layer revision. It brings the FRAME_CYCLES register,
-which release 1.1.1 added to the routed top of 1.0.1 by a functional ECO,
-into the RTL, and rebuilds both levels from it. Its pins, clocks, modes,
-supplies and outlines are those of 1.1.1. It adds spare cells at both levels
-and a revision field in the ID register, so that a later change of the metal
-layers alone can fix a small fault of the register file or frame control and
-count the revision (section Spare cells).
+Release 2.1 is a full-layer revision of the top. A register access that the
+core has performed survives a power-on reset and completes once, and the batch
+table word holds the first primitive number in bits 20:0. The slice is that of
+2.0. Pins, clocks, modes, supplies, outlines and spare groups are those of
+2.0, and the spare cells and the revision field of the ID register let a later
+change of the metal layers alone fix a small fault of the register file or
+frame control and count the revision (section Spare cells).
 
-The figures below come from the release run of 2.0 (*Release 2.0*) on commit
-7b96c3e, unless another run is named. In that run the sign-off command with
+The figures below come from the release run of 2.1 (*Release 2.1*) on commit
+6c986f3, unless another run is named. In that run the sign-off command with
 the release bars gave SIGNOFF PASS on both levels, both shift workloads passed
 power and static drop, and the project's own checks passed on the final
 layouts.
@@ -85,7 +85,7 @@ each way, as the top does with the slice's view, and must not derate their
 checks again. Timed without that derate, every output reads about 5% of its
 clock-to-output delay more slack on both setup and hold than flat timing
 gives, and a chip that cannot derate the views must keep that much margin.
-The largest case is a scan output (``scan_out[2]``, last column below), whose
+The largest case is a scan output (``scan_out[0]``, last column below), whose
 clock-to-output runs 1.2 to 1.4 ns at SS from slice 3's last chain flop across
 the block to the west edge. In the functional mode the scan outputs carry ordinary
 registers of slice 3 (``scan_out[3]`` a bit of its primitive buffer) and are
@@ -101,7 +101,7 @@ the edge that raises that phase. The check times both sides against
 ``test_clk`` itself, with launch and capture one ``test_clk`` period apart,
 so it compares the arcs but not the phase budgets, and its 5% is 125 ps.
 
-``make check-views`` gave these figures in the release run of 2.0, on the
+``make check-views`` gave these figures in the release run of 2.1, on the
 views of the slice and of the top. A difference is the view's slack less flat
 timing's, and the last column is the view timed without the derate.
 
@@ -119,38 +119,38 @@ timing's, and the last column is the view timed without the derate.
      - SS
      - 2,304
      - 0
-     - -5.1 ps, setup at ``vtx0_ready``
-     - +67.0 ps, hold at ``scan_out[2]``, 8 over 5%
+     - -6.0 ps, setup at ``vtx3_ready``
+     - +72.7 ps, hold at ``scan_out[0]``, 8 over 5%
    * - func
      - FF
      - 2,304
      - 0
-     - -4.4 ps, setup at ``vtx0_ready``
-     - +36.6 ps, hold at ``scan_out[2]``
+     - -3.4 ps, setup at ``vtx3_ready``
+     - +39.7 ps, hold at ``scan_out[0]``
    * - shift
      - SS
      - 2,310
      - 0
-     - -23.6 ps, hold at ``reg_rst_n``
-     - +73.2 ps, hold at ``scan_out[2]``
+     - -44.3 ps, hold at ``reg_rst_n``
+     - +79.2 ps, hold at ``scan_out[0]``
    * - shift
      - FF
      - 2,310
      - 0
-     - -12.7 ps, hold at ``reg_rst_n``
-     - +39.8 ps, hold at ``scan_out[2]``
+     - -28.7 ps, hold at ``reg_rst_n``
+     - +43.1 ps, hold at ``scan_out[0]``
    * - capture
      - SS
      - 2,310
      - 0
-     - -23.6 ps, hold at ``reg_rst_n``
-     - +73.2 ps, hold at ``scan_out[2]``
+     - -44.3 ps, hold at ``reg_rst_n``
+     - +79.2 ps, hold at ``scan_out[0]``
    * - capture
      - FF
      - 2,310
      - 0
-     - -12.7 ps, hold at ``reg_rst_n``
-     - +39.8 ps, hold at ``scan_out[2]``
+     - -28.7 ps, hold at ``reg_rst_n``
+     - +43.1 ps, hold at ``scan_out[0]``
 
 Pins
 ====
@@ -227,7 +227,8 @@ Clocks
 The shader clusters and the memory fabric balance their registers to the
 block's insertion. The figures are those of the project's clock check on the
 final layouts, with extracted wires, over every flop, latch and macro clock
-pin.
+pin. The ``reg_clk`` figure, over the bridge's 77 register-side flops, comes
+from a timing session on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -239,39 +240,39 @@ pin.
      - FF
    * - ``clk`` pin to the slices' clock pins
      -
-     - 260 to 277 ps
-     - 156 to 182 ps
+     - 284 to 301 ps
+     - 163 to 190 ps
    * - core clock insertion, any flop, latch or SRAM of the block
      - 600 ps
-     - 507 ps
-     - 311 ps
+     - 532 ps
+     - 314 ps
    * - core clock insertion inside a slice, from its pin
      - 350 ps
-     - 230 ps
-     - 127 ps
+     - 226 ps
+     - 124 ps
    * - skew within the top
      - 80 ps
-     - 75 ps
-     - 55 ps
+     - 74 ps
+     - 47 ps
    * - skew within a slice
      - 80 ps
-     - 64 ps
-     - 42 ps
+     - 59 ps
+     - 39 ps
    * - skew across the block
      - 100 ps
-     - 84 ps
-     - 71 ps
+     - 87 ps
+     - 69 ps
    * - shift clock insertion from ``test_clk``
      - 710 ps
-     - 643 ps
+     - 655 ps
      - 380 ps
    * - clearance between shift phases
      - 2 ns
-     - 2.394 ns
-     - 2.425 ns
+     - 2.414 ns
+     - 2.426 ns
    * - ``reg_clk`` to the register bridge's flops
      -
-     - mean 213 ps
+     - 232 to 234 ps
      -
 
 ``clk`` and ``test_clk`` run together down the west margin to one root at the
@@ -391,10 +392,10 @@ hand-off views, lists every spare with its cell, group and place.
      - 87, 696
    * - share of the placed cells, of cell area
      - 1.34%, 1.08%
-     - 1.53%, 1.25%
+     - 1.52%, 1.24%
    * - farthest logic cell from a group
      - 15.3 um (at most 20)
-     - 25.2 um (at most 30)
+     - 25.4 um (at most 30)
 
 The ID register reads 0x41504102: bits 31:8 are the block code 0x415041 and
 bits 7:0 the revision, 0x02 in this release. Each revision bit is driven by

@@ -41,4 +41,6 @@ release_1_1_1           both       release sign-off (PASS)   +18.2   0        +7
 spare_cells_1           both       final databases (spares)  +4.4    0        +6.3      n/a       0    8,456 um2   2026-12-22
 release_2_0 (first)     both       sign-off (slice record)   +16.5   0        +5.2      n/a       0    1,773 um2   2026-12-22
 release_2_0             both       release sign-off (PASS)   +15.0   0        +7.0      n/a       0    8,456 um2   2026-12-22
+release_2_1 (slew)      alioth_pa  sign-off (FAIL, slew)     +29.0   0        +6.0      n/a       0    8,524 um2   2026-12-23
+release_2_1             both       release sign-off (PASS)   +29.0   0        +6.0      n/a       0    8,524 um2   2026-12-23
 ======================  =========  ========================  ======  =======  ========  ========  ===  ==========  ==========
